@@ -443,15 +443,15 @@ Main sizes
      - 3,792 um2
      - 5 x 702.2 plus 280.9
    * - standard-cell area at synthesis
-     - 14,199 um2
-     - flat netlist at LANES=3 (run place-1)
+     - 14,225 um2
+     - flat netlist of the frozen RTL at LANES=3, 101,388 cells
    * - core
-     - 231.6 x 144.7 um
-     - (14,199 + 3,792) / 0.54 = 33,317 um2 at 1.6:1, rounded up to the
-       row and track grid (33,510 um2, 53.7%)
+     - 231.552 x 144.720 um
+     - (14,225 + 3,792) / 0.54 = 33,365 um2 at 1.6:1, rounded up to the
+       row and track grid (33,510 um2, 53.8%)
    * - die
-     - 235.9 x 149.0 um
-     - core plus a 2.16 um margin
+     - 235.872 x 149.040 um
+     - core plus a 2.16 um margin (35,154 um2)
    * - channel between macro columns
      - 19.44 um
      - the rows inside two 2 um halos must stay longer than 14 um to get
@@ -460,7 +460,32 @@ Main sizes
      - 60.7 um
      - core height less two macro heights, under a 50% soft blockage
 
-The outline above was derived before RTL freeze and is fixed at it.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5c8d1d5 (the solver's registered weight
+drain). Synthesis of that RTL gives 101,388 cells and 14,225 um2 of
+standard-cell area, and the outline that 54% starting utilization gives
+from it at 1.6:1 is fixed in the flow (``CORE_SIZE``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - core
+     - 231.552 um
+     - 144.720 um
+     - 33,510 um2
+   * - die
+     - 235.872 um
+     - 149.040 um
+     - 35,154 um2
+
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in runs/ with that reason.
 
 Throughput margin
 ~~~~~~~~~~~~~~~~~

@@ -13,7 +13,7 @@ FLOW_VT ?= LVT
 # floorplan; CORE_SIZE ("width height" in um) fixes the outline at RTL freeze
 CORE_UTILIZATION ?= 54
 CORE_ASPECT ?= 1.6
-CORE_SIZE ?=
+CORE_SIZE ?= 231.552 144.72
 SCAN_CHAINS ?= 8
 
 # placement and routing layers

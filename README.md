@@ -15,6 +15,20 @@ The design is **not signed off**. It has been taken through the clock
 tree and global route; detailed routing, GDS and the full sign-off run are
 the next work.
 
+## RTL freeze
+
+The RTL is frozen at commit 5c8d1d5. The outline that 54% starting
+utilization gives from its netlist (101,388 cells, 14,225 um2 of cells and
+3,792 um2 of SRAM) at 1.6:1 is fixed in the flow:
+
+| Outline | Width | Height | Area |
+|---|---|---|---|
+| core | 231.552 um | 144.720 um | 33,510 um2 |
+| die | 235.872 um | 149.040 um | 35,154 um2 |
+
+From here on, an RTL change needs a reason from a report, a review
+finding or a failing test.
+
 ## Targets and measured results
 
 | Target | Limit | Measured | Run | Commit |
