@@ -49,7 +49,42 @@ records give the current figures).
 Hand-off views
 --------------
 
-GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC are to be
-built by the flow once the block is routed. They do not exist yet. Every
-figure that rests on the SRAM macros is an estimate, because the macros
-have only typical-corner views, and their timing carries a 10% derate.
+``make views`` writes the views of the routed block to ``build/views/``
+once ``make gds`` has built it, and ``make views-check`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - taberg_ce.gds
+     - the final layout, streamed with KLayout
+   * - taberg_ce.lef
+     - abstract with every routing layer blocked over the block
+       (``-bloat_occupied_layers``), since M1 to M7 carry signals and M8
+       and M9 the supply mesh across the whole area
+   * - taberg_ce.v, taberg_ce_pwr.v
+     - final netlist, without and with the physical-only cells and supply
+       pins
+   * - taberg_ce.spef
+     - parasitics extracted from the final layout
+   * - taberg_ce_func.sdc, taberg_ce_shift.sdc
+     - the constraints of both modes as read on the final database
+   * - taberg_ce_ss.lib, taberg_ce_tt.lib, taberg_ce_ff.lib
+     - timing models, each written in a session with only its corner
+       loaded
+
+The timing models are written from the functional constraints without the
+driving cell on the inputs, because the clock port's driver would
+otherwise be counted into every arc. They contain the block's 5% on-chip
+variation derate and the 10% SRAM derate, so the chip level must not
+derate the block's arcs again. Their setup and hold values count from the
+clock port and include the insertion delay (about 430 to 590 ps at SS).
+``scan_en`` has no arc, because it is held at 0 in the functional mode, and
+``rst_n`` has a setup arc but no hold arc. The written SDC refers its port
+delays to a register clock pin inside the block, so it is meant for use
+with the block's netlist, not with the timing models.
+
+Every figure that rests on the SRAM macros is an estimate, because the
+macros have only typical-corner views, and their timing carries a 10%
+derate.
