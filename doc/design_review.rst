@@ -27,7 +27,7 @@ First round
      - Two banks of slot parameters, kernel words and lags, a bank bit in
        every PRB descriptor, and slot credits so that a third slot packet
        cannot arrive while both banks are in use.
-     - bench run r1_slots
+     - bench run slots
    * - R2
      - A DMRS beat right after a slot packet with first PRB 272 needs the
        Gold state 4,864 steps ahead, and symbols at 273 PRBs arrive back to
@@ -36,7 +36,8 @@ First round
      - Seeds and first PRB in beat 0, the 1600-step map and nine jumps of
        12 x 2^k steps (J = 10), a 16-beat slot packet, and the next
        symbol's state formed during the current symbol.
-     - bench run r2_gold
+     - bench runs config (first PRB 272) and workload (273-PRB symbols
+       back to back)
    * - R3
      - A slot packet after idle wakes the root gate briefly, and covariance
        synthesis stops partway through its kernel reads.
@@ -45,7 +46,7 @@ First round
        the slot packet itself and kept in the slot bank. The ingress flag
        covers a bank that waits for its lags, the solver flag covers
        tce_covsynth, and the solver waits for ready lags.
-     - bench run r3_wake
+     - bench run idle (slot packet after long idle)
    * - R4
      - After a reset of the block alone the demapper's credits and the
        block's disagree, and staging is overwritten.
@@ -59,7 +60,7 @@ First round
      - serious
      - A noise floor on the diagonal of both matrices and a pivot floor
        before the reciprocal, both in the reference model.
-     - bench run r5_rank
+     - bench run rank
    * - R6
      - A broadcast weight fills 3 lanes only in passes of 3, 3 and 2, so
        the filter takes 222 cycles, not 192.
@@ -78,7 +79,7 @@ First round
      - serious
      - One set of time weights in the weight buffer (28 words), copied into
        the reorder bank as the slot header.
-     - bench run r8_header
+     - bench runs rank (header checked at 4 DMRS symbols) and config
    * - R9
      - The power windows took their duty from the 380-cycle bound.
      - serious
@@ -129,7 +130,7 @@ Second round
      - Slot credits on dm_slot_credit, two after reset and one per freed
        bank. The drop rule is gone, and a packet sent without a credit is
        a protocol error.
-     - bench run r1_slots
+     - bench run slots
    * - S3
      - A kernel packet right after a slot packet changes the kernel that
        the earlier slot reads.
@@ -159,4 +160,4 @@ Second round
      - serious
      - One set of time weights. The solver writes the next set only after
        the filter has copied the current one into the header.
-     - bench run r8_header
+     - bench runs rank (header checked at 4 DMRS symbols) and config
