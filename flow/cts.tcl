@@ -49,6 +49,40 @@ foreach inst [list $enable $gate] {
 }
 puts "root gate at [$gate getLocation], enable register at [$enable getLocation]"
 
+# an SRAM behind a clock gate of its own: the gate goes next to the SRAM's
+# clock pins and is sized up, since an ICGx1 across the floorplan gave
+# 235 ps of slew at the kernel SRAM's clock pin (run route-1)
+set icg_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    } else {
+      incr others
+    }
+  }
+  if {![llength $pins] || $others} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst swapMaster $icg_master
+  $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $inst setPlacementStatus PLACED
+  puts "[$inst getName] as ICGx3 beside the clock pins of [llength $pins] SRAMs"
+}
+detailed_placement
+
 # SRAMs on the gated root net would get a macro tree of their own, clocked
 # well ahead of the registers, so their clock pins are taken off before the
 # tree and joined to the nearest register leaf after it. SRAMs behind their
@@ -68,11 +102,14 @@ foreach iterm $detached {
 estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 -dont_use_dummy_load \
   -apply_ndr none -repair_clock_nets
 
-# each detached SRAM pin joins the register leaf net whose driver lies
-# nearest; leaves that clock only gates belong to the gates' own tree
+# each detached SRAM pin gets a buffer of its own beside it, driven from
+# the net above the register leaf whose driver lies nearest, so that it is
+# clocked at the leaves' level; joined to the leaf net itself, the SRAM's
+# pin and wire slowed the whole leaf to 130 to 180 ps of slew (run route-1).
+# Leaves that clock only gates belong to the gates' own tree.
 proc leaf_nets {net} {
   set below {}
   set registers 0
@@ -98,9 +135,11 @@ proc leaf_nets {net} {
 }
 
 set leaves [leaf_nets $root_net]
+set count 0
 foreach iterm $detached {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
+  set best_driver ""
   set best_distance 1e18
   foreach net $leaves {
     foreach driver [$net getITerms] {
@@ -109,12 +148,61 @@ foreach iterm $detached {
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
         set best $net
+        set best_driver $driver
         set best_distance $distance
       }
     }
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  set leaf_buffer [$best_driver getInst]
+  set parent ""
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set parent [$input getNet]
+    }
+  }
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]] || $parent eq ""} {
+    $iterm connect $best
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    continue
+  }
+  incr count
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$count]
+  set net [odb::dbNet_create $block sram_clk_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on sram_clkbuf_$count from [$parent getName],\
+    whose leaf driver lies [expr {$best_distance / 1000.0}] um away"
+}
+
+# a tree buffer that clocks only one SRAM pin from afar goes beside the pin,
+# since the tree builder left the staging SRAMs' buffers at their gate,
+# 109 ps of slew at typical away
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set sinks 0
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks != 1 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$distance < 10} continue
+    [$driver getInst] setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    puts "[[$driver getInst] getName] moved $distance um to [$inst getName]/[[$iterm getMTerm] getName]"
+  }
 }
 
 detailed_placement

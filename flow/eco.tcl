@@ -1,6 +1,6 @@
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/6_final.odb
-source flow/corners.tcl
+source flow/corners_late.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
@@ -18,17 +18,59 @@ set hold [worst_slack -corner fast -min]
 puts [format "before the patch: setup %.1f ps, hold %.1f ps" $setup $hold]
 set patched 0
 
-if {$setup < 0 || $hold < 0} {
-  set block [ord::get_db_block]
+# leaf clock buffers that the tree builder left far from their registers,
+# up to 50 um away on some gated branches, gave 80 to 86 ps of clock-pin
+# slew at typical against 60 (run route-2); each such buffer moves to the
+# centre of its registers
+set block [ord::get_db_block]
+set clock_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set worst 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
+  if {$worst > 70 && $distance > 10} {
+    lappend clock_moves [list [$driver getInst] $centre_x $centre_y]
+    puts [format "%s: %.1f ps at slow, driver %.1f um from its registers' centre" [$net getName] $worst $distance]
+  }
+}
+
+if {$setup < 0 || $hold < 0 || [llength $clock_moves]} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   remove_fillers
+  foreach move $clock_moves {
+    lassign $move inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
   detailed_placement
 
   # nets on new, resized or moved cells lose their wires and are routed again
@@ -91,5 +133,5 @@ if {$patched} {
   close $handle
 }
 report_stage_summary $flow_dir/reports/eco_summary.txt [list \
-  [expr {$patched ? "patched: repair_timing and an incremental route" : "patched: nothing, as no path failed"}] \
+  [expr {$patched ? "patched: [llength $clock_moves] clock buffers moved, repair_timing and an incremental route" : "patched: nothing, as no path failed"}] \
   "router violations: $markers"]

@@ -9,6 +9,8 @@ FLOW_THREADS ?= 6
 # synthesis
 CLOCK_PERIOD_PS ?= 1176
 FLOW_VT ?= LVT
+# threshold flavours that repair may use after the clock tree
+REPAIR_VT ?= SLVT
 
 # floorplan; CORE_SIZE ("width height" in um) fixes the outline at RTL freeze
 CORE_UTILIZATION ?= 54
@@ -26,7 +28,7 @@ MIN_CLOCK_ROUTING_LAYER ?= M4
 ROUTING_ADJUSTMENT ?= 0.25
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) LANES=$(LANES) \
-  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOW_VT="$(FLOW_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) \
+  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOW_VT="$(FLOW_VT)" REPAIR_VT="$(REPAIR_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) \
   CORE_ASPECT=$(CORE_ASPECT) CORE_SIZE="$(CORE_SIZE)" SCAN_CHAINS=$(SCAN_CHAINS) \
   PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) \
@@ -66,17 +68,18 @@ PLACE_INPUTS = $(STAMPS)/gplace flow/place.tcl flow/corners.tcl flow/report_path
 
 CTS_INPUTS = $(STAMPS)/place flow/cts.tcl flow/corners.tcl flow/report_stage.tcl flow/report_paths.tcl \
   flow/constraints/func.sdc
-GROUTE_INPUTS = $(STAMPS)/cts flow/groute.tcl flow/corners.tcl flow/report_stage.tcl flow/report_paths.tcl \
+GROUTE_INPUTS = $(STAMPS)/cts flow/groute.tcl flow/corners.tcl flow/corners_late.tcl flow/report_stage.tcl flow/report_paths.tcl \
   flow/constraints/func.sdc
-DROUTE_INPUTS = $(STAMPS)/groute flow/droute.tcl flow/corners.tcl flow/report_stage.tcl flow/report_paths.tcl \
+DROUTE_INPUTS = $(STAMPS)/groute flow/droute.tcl flow/corners.tcl flow/corners_late.tcl flow/report_stage.tcl flow/report_paths.tcl \
   flow/constraints/func.sdc
-ECO_INPUTS = $(STAMPS)/droute flow/eco.tcl flow/corners.tcl flow/report_stage.tcl flow/constraints/func.sdc
+ECO_INPUTS = $(STAMPS)/droute flow/eco.tcl flow/corners.tcl flow/corners_late.tcl flow/report_stage.tcl flow/constraints/func.sdc
 GDS_INPUTS = $(STAMPS)/eco flow/gds.py
+GDS_SETTINGS = $(FLOW_VT) $(REPAIR_VT)
 
 SYNTH_SETTINGS = $(LANES) $(CLOCK_PERIOD_PS)
 FLOORPLAN_SETTINGS = $(FLOW_VT) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_SIZE) $(SCAN_CHAINS)
 GPLACE_SETTINGS = $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-GROUTE_SETTINGS = $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENT)
+GROUTE_SETTINGS = $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(REPAIR_VT)
 
 SYNTH_COMMAND = $(FLOW_ENV) yosys -c flow/synth.tcl && \
   python3 flow/unit_table.py $(FLOW_DIR)/reports/synth_units.json $(FLOW_DIR)/reports/synth_units.tsv
@@ -114,7 +117,7 @@ eco: droute
 	$(call flow_stage,eco,$(ECO_INPUTS),,$(FLOW_DIR)/eco.odb,$(FLOW_ENV) $(OPENROAD) flow/eco.tcl)
 
 gds: eco
-	$(call flow_stage,gds,$(GDS_INPUTS),,$(FLOW_DIR)/6_final.gds,$(FLOW_ENV) klayout -zz -r flow/gds.py)
+	$(call flow_stage,gds,$(GDS_INPUTS),$(GDS_SETTINGS),$(FLOW_DIR)/6_final.gds,$(FLOW_ENV) klayout -zz -r flow/gds.py)
 
 finish: gds
 

@@ -7,7 +7,7 @@ import pya
 platform = os.environ["PLATFORM_DIR"]
 flow_dir = os.environ["FLOW_DIR"]
 vt = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
-flavors = [vt[name] for name in os.environ["FLOW_VT"].split()]
+flavors = [vt[name] for name in (os.environ["FLOW_VT"] + " " + os.environ["REPAIR_VT"]).split()]
 
 # the platform's .lyt names its LEFs relative to the DEF's folder, so a DEF
 # under build/ would lose its vias with only a warning: the LEFs are given

@@ -1,6 +1,6 @@
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/cts.odb
-source flow/corners.tcl
+source flow/corners_late.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
@@ -34,7 +34,10 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+# the tree stage's hold repair stopped at 1,221 buffers with -46 ps left on
+# QN to SI paths, because it refuses a buffer on a driver whose functional
+# fanout misses setup; the buffer goes on the SI branch alone
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/groute_congestion_repair.rpt
 check_placement -verbose

@@ -11,7 +11,15 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer
 
+# scan_en reaches every scan flop; with its case analysis in place,
+# repair_design leaves that net of some 17,000 pins unbuffered, so it is
+# freed here for the repair and its setup paths are taken out, since they
+# are timed at the shift period in the shift mode
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_design
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0

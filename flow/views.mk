@@ -10,7 +10,7 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW = $(VIEWS_DIR)/taberg_ce
 VIEWS_FILES = taberg_ce.gds taberg_ce.lef taberg_ce.v taberg_ce_pwr.v taberg_ce.spef \
   taberg_ce_func.sdc taberg_ce_shift.sdc taberg_ce_ss.lib taberg_ce_tt.lib taberg_ce_ff.lib
-VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT)" VIEWS_ODB=$(VIEWS_ODB) \
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT) $(REPAIR_VT)" VIEWS_ODB=$(VIEWS_ODB) \
   VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR)
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_SESSION = $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/inputs flow/views/corner.tcl
@@ -33,8 +33,8 @@ endef
 # when the files are newer.
 $(VIEWS_WORK)/inputs: views-inputs
 	@mkdir -p $(@D)
-	@echo '$(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS) $(FLOW_VT)' | cmp -s - $@ || \
-	  echo '$(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS) $(FLOW_VT)' > $@
+	@echo '$(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS) $(FLOW_VT) $(REPAIR_VT)' | cmp -s - $@ || \
+	  echo '$(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS) $(FLOW_VT) $(REPAIR_VT)' > $@
 
 .PHONY: views-inputs
 views-inputs:

@@ -34,3 +34,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the port and enters through the two-stage synchronizer of tce_reset_sync"
+
+# full load: the 273-PRB workload over its 40,000-cycle window across a
+# busy-to-idle boundary, at the slot's duty
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
