@@ -1,6 +1,6 @@
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/groute.odb
-source flow/corners.tcl
+source flow/corners_late.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
