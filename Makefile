@@ -12,6 +12,8 @@ SIGNOFF_JOBS ?= 4
 include tb/bench.mk
 include flow/flow.mk
 include tests/checks.mk
+include tests/power.mk
+include flow/views.mk
 
 .PHONY: help test model-test reset-x reset-x-fault own-checks signoff-function signoff-early ci signoff clean
 
@@ -19,7 +21,7 @@ help:
 	@echo "make test       model self-checks and every bench run (the README's test command)"
 	@echo "make ci         what CI runs: test, sign-off function checks with mutants, flow to global placement, early sign-off"
 	@echo "make place      synthesis, scan swap, floorplan, power grid and placement"
-	@echo "make signoff    the whole flow and the sign-off command"
+	@echo "make signoff    the whole flow, own checks, hand-off views and the sign-off command"
 
 model-test:
 	PYTHONPYCACHEPREFIX=build/pycache $(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -50,10 +52,11 @@ signoff-early: ci-place
 ci: test signoff-function ci-place ci-check signoff-early
 
 # the project's own checks on the final database
-own-checks: reset-x reset-x-fault scan-shift scan-shift-fault shares shares-fault
+own-checks: reset-x reset-x-fault scan-shift scan-shift-fault shares shares-fault power power-fault
 
 signoff: finish
 	$(MAKE) own-checks CHECKS_ODB=build/flow/eco.odb
+	$(MAKE) views views-check
 	signoff run signoff/taberg_ce.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 clean:
