@@ -19,9 +19,10 @@ puts [format "before the patch: setup %.1f ps, hold %.1f ps" $setup $hold]
 set patched 0
 
 # leaf clock buffers that the tree builder left far from their registers,
-# up to 50 um away on some gated branches, gave 80 to 86 ps of clock-pin
-# slew at typical against 60 (run route-2); each such buffer moves to the
-# centre of its registers
+# up to 67 um away on some gated branches, gave up to 93 ps of clock-pin
+# slew at typical against 60 (run route-2); each buffer over 8 um from
+# its registers' centre with a pin over 50 ps at slow moves to that centre,
+# since a wire-bound slew reads about the same at slow and typical
 set block [ord::get_db_block]
 set clock_moves {}
 foreach net [$block getNets] {
@@ -50,7 +51,7 @@ foreach net [$block getNets] {
   set centre_y [expr {$sum_y / [llength $sinks]}]
   lassign [$driver getAvgXY] found x y
   set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
-  if {$worst > 70 && $distance > 10} {
+  if {$worst > 50 && $distance > 8} {
     lappend clock_moves [list [$driver getInst] $centre_x $centre_y]
     puts [format "%s: %.1f ps at slow, driver %.1f um from its registers' centre" [$net getName] $worst $distance]
   }
