@@ -10,9 +10,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 file mkdir $flow_dir/reports
 detailed_route -output_drc $flow_dir/reports/droute_drc.rpt -verbose 1
 
-# decap cells are left out of the fill, since they can break spacing to the
-# wires once routing is done
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fillers of each threshold flavour in use, since the placer fills each
+# implant region only with its own (DPL-0050 with LVT fillers alone); decap
+# cells are left out, since they can break spacing to the routed wires
+set fillers {}
+foreach vt [concat $::env(FLOW_VT) $::env(REPAIR_VT)] {
+  set flavor [dict get {SLVT SL RVT R LVT L} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -96,7 +96,14 @@ if {$setup < 0 || $hold < 0 || [llength $clock_moves]} {
   puts "patched cells touch [dict size $touched] nets"
   global_route -end_incremental
   detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  # fillers of each threshold flavour in use, since the placer fills each
+  # implant region only with its own (DPL-0050 with LVT fillers alone)
+  set fillers {}
+  foreach vt [concat $::env(FLOW_VT) $::env(REPAIR_VT)] {
+    set flavor [dict get {SLVT SL RVT R LVT L} $vt]
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  filler_placement $fillers
   global_connect
   check_placement -verbose
   set patched 1
