@@ -70,7 +70,10 @@ if {$setup < 0 || $hold < 0 || [llength $clock_moves]} {
     $inst setPlacementStatus PLACED
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  # rebuffering and cloning need global routes, which a routed database
+  # read afresh lacks (RSZ-0074), so setup is repaired by sizing and
+  # threshold swaps alone
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin 5 -allow_setup_violations
   detailed_placement
 
@@ -95,6 +98,17 @@ if {$setup < 0 || $hold < 0 || [llength $clock_moves]} {
   }
   puts "patched cells touch [dict size $touched] nets"
   global_route -end_incremental
+
+  # a detailed route of the touched nets alone stopped on a pin of an
+  # untouched register without an access point (DRT-1231), so every signal
+  # wire is routed again along the guides that the database keeps
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
   # fillers of each threshold flavour in use, since the placer fills each
   # implant region only with its own (DPL-0050 with LVT fillers alone)
