@@ -85,8 +85,9 @@ First round
      - serious
      - Windows from a real slot schedule, with their measured duty
        reported.
-     - bench runs workload, load68 and idle (window figures); the power
-       run is not built yet
+     - bench runs workload, load68 and idle (window figures) and ``make
+       power`` on the routed database: windows 65.34% and 16.50% busy
+       against their slots' 65.35% and 16.50% (run signoff-1)
    * - R10
      - A one-cycle reset with the root gate closed ends before the first
        gated edge.
@@ -100,9 +101,10 @@ First round
      - risk
      - Both branches are balanced at the port registers, and port skew is
        read after the clock tree is built.
-     - port skew read after the clock tree and after global route: the
-       port registers lie within 42.4 ps of the mean against 58.8 ps (run
-       route-1); the sign-off run is still to come
+     - port skew read after each stage from the tree on: within 50.7 ps
+       of the mean after the tree and 46.7 ps after detailed route,
+       against 58.8 ps (run route-2); the sign-off clocks check reads
+       55.7 ps at SS on the 294 port registers and passes (run signoff-1)
 
 Second round
 ------------
@@ -145,7 +147,8 @@ Second round
      - Each loaded window lies across a busy-to-idle boundary so that its
        busy fraction equals the slot's, and the power run fails if they
        differ.
-     - rule in the specification; the power run is not built yet
+     - rule in the specification; ``make power`` fails on a duty more
+       than one point from the slot's (run signoff-1)
    * - S5
      - After a reset in mid-packet the demapper's remaining beats are
        decoded as a new packet.

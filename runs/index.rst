@@ -59,5 +59,27 @@ Runs
      - 0
      - not routed
      - 21,102
+   * - route-2
+     - b792cab (RTL of 5c8d1d5, frozen)
+     - GDS after ECO
+     - -9.7
+     - -126.0
+     - -25.4
+     - 0
+     - 0 router markers
+     - 21,001
+   * - signoff-1
+     - b792cab
+     - whole sign-off run on route-2
+     - -9.7
+     -
+     - -25.4
+     -
+     - no judged DRC marker
+     - 17,091 (cells)
 
 Hold figures are at the fast corner, the others at the slow corner.
+
+``runs/signoff.csv`` is written by ``signoff run signoff/taberg_ce.toml
+--record`` (run signoff-1) and holds the figures that the sign-off
+command's record check compares with later runs.

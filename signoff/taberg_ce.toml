@@ -38,6 +38,6 @@ reason = "rst_n is asynchronous at the port and enters through the two-stage syn
 # full load: the 273-PRB workload over its 40,000-cycle window across a
 # busy-to-idle boundary, at the slot's duty
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
