@@ -108,3 +108,16 @@ figures are estimates. The starting utilization check reads the
 hierarchical synthesis report (14,656 um2 of cells, 55.05%), while the
 floorplan is sized from the flat netlist that is placed (14,225 um2,
 53.8%); the check stays as it is and its miss is listed.
+
+signoff-2: power and drop
+-------------------------
+
+``signoff run signoff/taberg_ce.toml --only power,ir`` on the same
+database after the workload name was corrected. Both checks pass. The
+workload's 40,000-cycle window (80,113 to 127,153 ns, 65.34% busy) gives
+27.88 mW at TT with 100% of 406,098 pins annotated: 12.39 mW of cells
+(internal 13.45, switching 4.98 and leakage 0.96 mW in all, clock 3.36 mW)
+and 15.49 mW of SRAM from the configuration's per-macro figures, so the
+total and the drop are estimates. Static drop is 1.24% on VDD and VSS
+(8.66 mV at the weight buffer), against 3%, fed over the 11 pin shapes of
+each rail on M9.

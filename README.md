@@ -9,11 +9,12 @@ the estimates and each slot's time-interpolation weights to the
 equalizer. The block is hardened flat in ASAP7 at 850 MHz (clk_core,
 1.176 ns at SS, 0.63 V, 100 C) with six SRAM macros.
 
-![Placed layout, run place-1](runs/place-1.png)
+![Routed layout, run route-2](runs/route-2.png)
 
-The design is **not signed off**. It has been taken through the clock
-tree and global route; detailed routing, GDS and the full sign-off run are
-the next work.
+The design is **not signed off**. It has been taken to GDS, and the first
+whole sign-off run (run signoff-1) fails on the items listed in
+`signoff/pending`: setup by 9.7 ps, hold by 25.4 ps, one clock pin's
+slew, one net's slew, and the netlist-to-RTL register match.
 
 ## RTL freeze
 
@@ -33,22 +34,26 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 | function-2 | 5c8d1d5 |
-| bench runs | all pass | 12 of 12 | function-2 | 5c8d1d5 |
+| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 | signoff-1 | b792cab |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL, 24 of 24 gate-level | signoff-1 | b792cab |
 | RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% | function-2 | 5c8d1d5 |
 | mutants caught, all / control | 85% / 70% | 93.3% / 100% | function-2 | 5c8d1d5 |
-| placed setup WNS, slow corner, 5% OCV, 35 ps uncertainty | at least -59 ps | -2.3 ps | place-1 | f78696a |
-| setup met at SS (after global route, no overflow) | 0 ps | -54.5 ps | route-1 | c592bf1 |
-| hold met at SS and FF (after global route) | 0 ps | +4.4 ps at FF | route-1 | c592bf1 |
-| port registers from the mean clock arrival | at most 58.8 ps (5%) | 42.4 ps | route-1 | c592bf1 |
-| clock-pin slew at typical | at most 60 ps | 235 ps read at the slow corner; typical not measured | route-1 | c592bf1 |
-| starting utilization | 54% | 53.7% | place-1 | f78696a |
-| synthesized cells (planned about 50,000 placed) | at most 150,000 (sign-off size check) | 109,622 | synth-1 | 3affe0e |
-| flops behind clock gates | at least 90% | 99.2% (`make shares`) | place-1 | f78696a |
-| SLVT share of cells | at most 35% | 0.0% (`make shares`) | place-1 | f78696a |
-| scan shift through every chain | 8 chains pass | 8 of 8 (`make scan-shift`) | place-1 | f78696a |
-| static IR drop per rail | 3% | not run | | |
-| idle / 68-PRB power against full load | 15% / 40% | not run | | |
+| setup at SS, func, extracted | 0 ps | -9.7 ps (40 endpoints) | signoff-1 | b792cab |
+| hold at SS, TT and FF, both modes | 0 ps | -25.4 ps at FF (53 endpoints) | signoff-1 | b792cab |
+| port registers from the mean clock arrival | at most 58.8 ps (5%) | 55.7 ps at SS, 42.0 at TT, 34.9 at FF (294 port registers) | signoff-1 | b792cab |
+| clock-pin slew at typical | at most 60 ps | 107.5 ps on 1 of 17,050 pins | signoff-1 | b792cab |
+| Liberty slew | at most 320 ps | 377 ps on one 87-pin net | signoff-1 | b792cab |
+| equivalence, final netlist to synthesized | proved | pass | signoff-1 | b792cab |
+| final netlist to RTL | proved | 108 of 17,382 registers unmatched | signoff-1 | b792cab |
+| routing, DRC, LVS | clean | pass (DRC on the 72 windows that the command draws) | signoff-1 | b792cab |
+| starting utilization | 54% | 53.8% from the flat netlist; `make shares` reads 55.05% | route-2, signoff-1 | b792cab |
+| synthesized cells (planned about 50,000 placed) | at most 150,000 (sign-off size check) | 101,382 | signoff-1 | b792cab |
+| flops behind clock gates | at least 90% | 99.2% (`make shares`) | signoff-1 | b792cab |
+| SLVT share of cells | at most 35% | 0.3% (`make shares`) | signoff-1 | b792cab |
+| scan shift through every chain | 8 chains pass | 8 of 8 (`make scan-shift`) | signoff-1 | b792cab |
+| static IR drop per rail | 3% | 1.24% on VDD and VSS (estimate) | signoff-2 | b792cab |
+| sign-off power, 273-PRB window at TT | reported | 27.88 mW, of which 15.49 mW SRAM (estimate) | signoff-2 | b792cab |
+| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.3% (`make power`, estimate) | signoff-1 | b792cab |
 
 Figures that rest on the SRAM views are estimates, because those views
 exist only at the typical corner.
@@ -56,16 +61,17 @@ exist only at the typical corner.
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model,
-the full-size RTL with every unit and all six macros (LANES=3), the
-testbench with its twelve runs, coverage and mutants, the constraints for
-the functional and shift modes, and the flow through placement with scan
-chains, clock gates and the power grid.
+the full-size RTL with every unit and all six macros (LANES=3), frozen at
+5c8d1d5, the testbench with its twelve runs, coverage and mutants, the
+constraints for the functional and shift modes, the flow from synthesis
+to GDS with scan chains, clock gates, an ECO stage and KLayout streaming,
+the power windows and the hand-off views (`make views`).
 
-Open: setup after global route (-54.5 ps), the clock-pin slew, detailed
-routing, GDS and the full sign-off run in both modes; the power windows;
-RTL freeze. The count of cells is about twice the
-plan's estimate, which `runs/synth-1.rst` explains. Items that fail a
-check are listed in `signoff/pending`.
+Open: the timing and slew misses of run signoff-1, the register match
+between the final netlist and the RTL, and the starting utilization read
+by `make shares`. The count of cells is about twice the plan's estimate,
+which `runs/synth-1.rst` explains. Every miss is listed with its figure
+in `signoff/pending`.
 
 ## Use
 
@@ -77,11 +83,17 @@ It runs the model's checks, the four-state reset check, every bench run,
 the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its constraint, macro and supply checks,
 the floorplan and scan target check, and the early sign-off run on the
-placed database. In a clean clone it takes about 27 minutes at 6 threads,
-most of it timing-driven global placement. `make test` runs only the
-simulations. `make place`
-runs the flow through placement, and `make signoff` the whole flow and
-the sign-off command.
+placed database. In a clean clone it took 28 minutes at 4 threads, most
+of it timing-driven global placement. `make test` runs only the
+simulations. `make place` runs the flow through placement, `make gds` to
+the GDS, and `make signoff` the whole flow, the own checks (reset, scan
+shift, shares and power windows, each with its failing case), the
+hand-off views and the sign-off command.
+
+The flow's results repeat at a fixed thread count. Run route-2 used 8
+threads through global route and 10 from detailed route on; from a clean
+checkout the whole flow to GDS takes about 2.5 hours at those counts,
+half of it in detailed routing and the ECO's second routing.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout,
