@@ -71,6 +71,14 @@ them, and judged no marker; 43,400 markers lie in 14 rules that stock
 blocks break too. LVS traced the GDS's metal and vias to the cells' pins
 (the kit has no LVS deck), with the SRAMs taken as their LEF pins.
 
+The worst hold path shows the mechanism. Its capture clock passes
+``clkbuf_2_1__f_clk_gated_regs``, one of the six buffers that the ECO
+moved; that net also feeds the leaf buffer ``clkbuf_leaf_1_clk_gated_regs``
+(24 registers), which now takes 69.6 ps at FF, so the capture register is
+clocked late against a launch on the always-on branch. The ECO's rule
+counted that leaf buffer as one of the registers whose centre it moved
+to, and its hold repair still read the parasitics from before the move.
+
 A second ECO round on this run's extraction was tried (upsizing the
 drivers of nets over 40 pins, sizing for setup, hold with the new
 parasitics). Its setup repair stopped with RSZ-0074, as the first round's
