@@ -77,6 +77,15 @@ Runs
      -
      - no judged DRC marker
      - 17,091 (cells)
+   * - signoff-2
+     - d6029db
+     - power and ir on route-2
+     -
+     -
+     -
+     -
+     -
+     - 27.88 mW, 1.24% drop
 
 Hold figures are at the fast corner, the others at the slow corner.
 
