@@ -78,7 +78,7 @@ Runs
      - no judged DRC marker
      - 17,091 (cells)
    * - signoff-2
-     - d6029db
+     - 2a3f37d
      - power and ir on route-2
      -
      -

@@ -51,8 +51,8 @@ finding or a failing test.
 | flops behind clock gates | at least 90% | 99.2% (`make shares`) | signoff-1 | b792cab |
 | SLVT share of cells | at most 35% | 0.3% (`make shares`) | signoff-1 | b792cab |
 | scan shift through every chain | 8 chains pass | 8 of 8 (`make scan-shift`) | signoff-1 | b792cab |
-| static IR drop per rail | 3% | 1.24% on VDD and VSS (estimate) | signoff-2 | b792cab |
-| sign-off power, 273-PRB window at TT | reported | 27.88 mW, of which 15.49 mW SRAM (estimate) | signoff-2 | b792cab |
+| static IR drop per rail | 3% | 1.24% on VDD and VSS (estimate) | signoff-2 | 2a3f37d |
+| sign-off power, 273-PRB window at TT | reported | 27.88 mW, of which 15.49 mW SRAM (estimate) | signoff-2 | 2a3f37d |
 | idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.3% (`make power`, estimate) | signoff-1 | b792cab |
 
 Figures that rest on the SRAM views are estimates, because those views
