@@ -90,5 +90,5 @@ Runs
 Hold figures are at the fast corner, the others at the slow corner.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/taberg_ce.toml
---record`` (run signoff-1) and holds the figures that the sign-off
+--record`` (runs signoff-1 and, for power_mw, a power and ir run with --record on the same database) and holds the figures that the sign-off
 command's record check compares with later runs.

@@ -12,6 +12,7 @@ taberg_ce,exceptions,6
 taberg_ce,hold_slack_ns,-0.025409
 taberg_ce,max_delays_ns,11.176
 taberg_ce,period_ns,1.176
+taberg_ce,power_mw,27.8841
 taberg_ce,setup_slack_ns,-0.009652
 taberg_ce,synth_cells,101382
 taberg_ce,timed_endpoints,70048
