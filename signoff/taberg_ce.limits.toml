@@ -71,3 +71,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_prb_symbol"
 max = 380
+
+# outline fixed at RTL freeze: 54% starting utilization at 1.6:1 gives a
+# core of 231.552 x 144.720 um and, with its 2.16 um margin, this die
+[[goal]]
+figure = "die_area_um2"
+max = 35155
