@@ -76,7 +76,8 @@ Ports
    * - scan_en
      - in
      - 1
-     - Scan shift enable, and test enable of every clock gate
+     - Scan shift enable, and test enable of every clock gate. While it is
+       high no memory is read or written
    * - scan_in
      - in
      - 8
@@ -107,8 +108,12 @@ The block holds 192 beat credits, one for each row of the pilot staging
 memory (16 PRBs of 12 beats). The demapper keeps a count of the credits
 that it holds. It may assert ``dm_valid`` only while its count is above
 zero, and it decrements the count for every beat. It increments the count
-in every cycle in which ``dm_credit`` is high. The demapper cannot stall a
-packet or DMRS symbol, so it must hold enough credits before it starts one.
+in every cycle in which ``dm_credit`` is high. A beat is sent only while a
+credit is held, and the demapper may pause (``dm_valid`` low) for any number
+of cycles between any two beats of any packet or DMRS symbol. No packet
+needs to be sent without gaps. A 273-PRB symbol (3,276 beats) and a full
+kernel packet (257 beats) are longer than the 192 credits, so the demapper
+must pause inside them whenever its count reaches zero.
 
 Credits are returned as follows.
 
@@ -131,8 +136,17 @@ The block has two banks of slot parameters, so at most two slots can be
 in progress inside it. The demapper keeps a count of slot credits. It may
 start a slot packet only while it holds a slot credit, and it spends one
 for each slot packet. A slot credit is returned, by a one-cycle pulse on
-``dm_slot_credit``, when the filter has finished the last PRB of a slot
-and the bank is free.
+``dm_slot_credit``, in either of two cases:
+
+* the filter has finished the last PRB of a slot and its bank is free;
+* a slot packet that was sent with a credit is discarded (see Protocol
+  errors). The pulse follows in the third cycle after the beat on which
+  the fault is seen, unless it is queued behind other slot credits.
+
+A slot packet sent without a credit returns nothing. Outside reset, the
+demapper's slot credits, the slot credits that the block owes (queued or
+on ``dm_slot_credit``), the loaded banks and a slot packet in progress that
+holds a credit add up to two in every cycle.
 
 Reset and credit clear
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -143,6 +157,11 @@ demapper sets both of its counts to zero, abandons the packet or DMRS
 symbol that it was sending, and sends nothing. Its next beat must be the
 first beat of a configuration packet, and pilots may follow only after a
 slot packet.
+
+A kernel packet that is abandoned leaves the kernel table partly old and
+partly new, because reset does not clear the kernel memory. A demapper
+that abandons a kernel packet must therefore send the complete table
+again, as a kernel packet of 257 beats, before its next slot packet.
 
 Starting 2 cycles after ``dm_credit_clear`` falls, the block asserts
 ``dm_credit`` for 192 consecutive cycles. ``dm_slot_credit`` is high in the
@@ -261,8 +280,9 @@ shift, so that they compare with the noise variance that the block
 measures (see the specification, Noise variance).
 
 The slot packet is 16 beats long so that its kernel reads (beats 4 to 15)
-lie inside the packet, and the Gold jump-ahead (J = 10 cycles) finishes
-before the first pilot.
+lie inside the packet, and the Gold start state of its first DMRS symbol,
+formed from beat 0 in J = 10 cycles, is ready before the slot's first
+pilot.
 
 Kernel packet
 ^^^^^^^^^^^^^
@@ -278,9 +298,12 @@ low 16 bits and Q in the high 16 bits (signed Q1.15). Lags 0 to 11 are
 used, and lags 12 to 15 are stored but not read.
 
 A kernel packet longer than 257 beats goes on writing and wraps, and is
-not counted as an error. The kernel table is not cleared by reset, so a
-kernel packet must precede the first slot packet after power-up. A kernel
-packet affects only slot packets that begin after its last beat.
+not counted as an error. The kernel table is neither cleared by reset nor
+changed by scan shift, so a kernel packet must precede the first slot
+packet after power-up, and the table needs no reload after scan shift. A
+kernel packet that was abandoned at ``dm_credit_clear`` must be sent again
+in full (see Reset and credit clear). A kernel packet affects only slot
+packets that begin after its last beat.
 A slot packet's kernel words are read during its own beats 4 to 15, and
 a kernel packet cannot overlap them.
 
@@ -296,7 +319,8 @@ the last beat of each symbol.
 
 Configuration packets may be sent between DMRS symbols and between slots.
 A pilot beat (``dm_cfg`` low) between the beats of a configuration packet
-is taken as a pilot and does not end the packet.
+is taken as a pilot and does not end the packet. This holds also when the
+configuration packet is the next slot's slot packet.
 The next slot packet may be sent as soon as the demapper holds a slot
 credit, also before the current slot's symbols.
 
@@ -315,7 +339,7 @@ reports.
      - its beats are discarded
    * - slot packet that is not 16 beats long, or whose N is not 1 to 4,
        whose PRB count is 0, or whose first PRB plus count exceeds 273
-     - discarded; its slot credit is lost until the next reset
+     - discarded, and its slot credit is returned
    * - slot packet sent without a slot credit
      - discarded
    * - kernel packet of 1 beat

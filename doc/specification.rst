@@ -102,7 +102,9 @@ covariance lags and the time lags are therefore held in two banks. A slot
 packet takes a free bank, which the slot credit guarantees, and each
 staged PRB carries its bank bit, so the solver and filter switch banks at
 the first PRB of a new slot. A bank is freed when the filter has finished
-the slot's last PRB, and a slot credit is then returned.
+the slot's last PRB, and a slot credit is then returned. A slot packet that
+took a credit and is discarded for its length or fields returns the credit
+at once, since its bank was never loaded.
 
 The weight buffer holds one set of time weights. The solver writes a
 slot's time weights only after the filter has copied the previous slot's
@@ -213,10 +215,29 @@ The generator holds x1 and x2 as 31-bit windows. The start state of a
 symbol is the window at n = 1600 + 12 x first PRB. It is formed by the
 fixed 1600-step map and then one jump of 12 x 2^k steps for each set bit
 k of the first PRB (k from 0 to 8), one step a cycle, so the jump-ahead
-latency J is 10 cycles. Symbol 0's start state is formed while the slot
-packet arrives, and each later symbol's while the previous symbol's beats
-arrive (at least 12 beats). The generator advances 2 steps per pilot,
-after the odd beat of each pair.
+latency J is 10 cycles. One jump engine forms two kinds of start state.
+
+* Each slot bank keeps the start state of its slot's DMRS symbol 0. The
+  jump starts from the bank's seed and first PRB in the cycle after the
+  slot packet's beat 0 is decoded, or, while the engine is busy, as soon as
+  it is free. The result is kept in the bank until its next slot packet.
+* The start state of DMRS symbol s + 1 is jumped at the first pilot of
+  symbol s of the same slot and kept until the first pilot of symbol s + 1.
+  This jump starts at once. It takes the engine from a bank jump, which
+  then starts again.
+
+The first pilot of a slot's symbol 0 takes the bank's start state, and the
+first pilot of every later symbol takes the other. A symbol jump has at
+least 12 cycles (one PRB) for its 10. A bank jump has at least 16 cycles
+(the slot packet) when it starts at once. A symbol jump of the older slot
+that delays it begins at the first pilot of a symbol that is followed by
+at least one more symbol of that slot, so the bank jump starts again at
+most 10 cycles after that pilot, and its own slot's first pilot comes at
+least 24 cycles after it. Pilots can therefore
+interleave with a slot packet in any order. When a slot packet for a bank
+begins while that bank's jump is running, the jump stops and starts again
+from the new packet. The generator advances 2 steps per pilot, after the
+odd beat of each pair.
 
 Noise variance
 ~~~~~~~~~~~~~~
@@ -370,9 +391,31 @@ registered input valid and four busy flags.
 
 The ingress flag comes from the always-on branch, so work that arrives
 while the gate is closed always opens it. Reset forces the gate open.
+
+The enable register (``u_clock_ctrl.enable_q``) is high in a cycle exactly
+when, in the cycle before, one of the following was high: the internal
+reset ``rst``, ``in_valid_q`` (a beat was sampled), or a busy flag
+(``ingress_busy``, ``solver_busy``, ``covsynth_busy``, ``filter_busy``,
+``egress_busy`` in ``taberg_ce``). The gated branch receives the clock edge
+that ends each cycle in which the enable register is high, and no other.
+So the gate is open in the cycle after reset is applied, after a beat is
+sampled and after any cycle with a busy flag high. When all of these are
+low from cycle t on, the enable register is low from cycle t + 1 on, and
+the edge that ends cycle t is the last one on the gated branch.
+
+A busy flag stays high only while its unit has work. Once no beat has been
+sampled for 1,000 cycles, all 192 beat credits have been back at the
+demapper and ``eq_tvalid`` has been low throughout those cycles, every
+flag and the enable register must be low.
 The port registers sit on both branches, dm_ ones on the always-on branch
 and eq_ ones below the root gate, and both branches are balanced at those
 registers so that their arrivals lie within 5% of the period of the mean.
+
+In scan shift every clock gate is open and the memory pins come from scan
+flops. Each memory wrapper therefore holds its chip enable and write
+enable (read and write enables for the weight buffer) inactive while
+``scan_en`` is high, so that shifting neither writes the kernel table nor
+reads or writes any other memory.
 
 Operand isolation uses a clock gate on each lane's operand registers,
 enabled by a per-lane enable registered a cycle early, which keeps the
@@ -525,7 +568,8 @@ tce_reset_sync. The rules below hold between units.
   rows, and ingress returns its 12 credits.
 * ``bank_free[b]`` is a one-cycle pulse from the filter once the last PRB
   of bank b's slot is in the reorder buffer. Ingress then returns a slot
-  credit.
+  credit. Ingress also returns one for each slot packet that took a credit
+  and is discarded.
 * Reorder banks: the filter fills bank 0 first and alternates, writing
   only a bank whose ``rob_busy`` is low, and ends each bank with a
   one-cycle ``rob_commit`` that says what it holds. Egress serves banks in

@@ -732,6 +732,8 @@ class Block:
     accepted slots still wait for pilot beats, which is when the block's
     filter has finished a slot in the model's own ordering. Without it, the
     caller reports each dm_slot_credit pulse through return_slot_credit().
+    A slot packet that spent a credit and is then discarded returns it,
+    which returned_slots counts.
     """
 
     def __init__(self, auto_slot_credit=True, trace=False):
@@ -748,7 +750,7 @@ class Block:
         self.errors = 0
         self.sequence = 0
         self.slot_credits = 2
-        self.lost_credits = 0
+        self.returned_slots = 0
         self.discarded_slots = 0
         self.packet_beat = 0
         self.packet_kind = None
@@ -762,7 +764,7 @@ class Block:
     def credit_available(self):
         if self.auto_slot_credit:
             waiting = sum(1 for slot in self.slots if not slot.done)
-            return waiting + self.lost_credits < 2
+            return waiting < 2
         return self.slot_credits > 0
 
     def return_slot_credit(self):
@@ -814,11 +816,10 @@ class Block:
         self.packet_beat = 0 if last else self.packet_beat + 1
 
     def slot_lost(self):
-        # the slot credit that the packet spent is not returned before reset
+        # the block pulses dm_slot_credit for the credit that the packet spent
         self.packet_kind = "drop"
         self.count_error()
-        if self.auto_slot_credit:
-            self.lost_credits += 1
+        self.returned_slots += 1
 
     def accept_slot(self):
         config = parse_slot_packet(self.packet_data)

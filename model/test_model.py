@@ -259,12 +259,13 @@ def test_block_protocol_errors_and_credits():
     short = m.slot_packet(first.config)[:15]
     short[-1] = (1, 1, short[-1][2])
     feed_all(block, short)
-    assert block.errors == 4 and block.lost_credits == 1
+    assert block.errors == 4 and block.returned_slots == 1
 
     produced = feed_all(block, m.slot_packet(first.config))
     assert len(produced) == 15
     assert m.bits(produced[0][2], 52, 45) == 4
 
+    feed_all(block, m.slot_packet(second.config))
     feed_all(block, m.slot_packet(second.config))
     assert block.errors == 5 and block.discarded_slots == 1
 
@@ -272,18 +273,48 @@ def test_block_protocol_errors_and_credits():
     pilots[0] = (0, 1, pilots[0][2])
     pilots[-1] = (0, 0, pilots[-1][2])
     produced = feed_all(block, pilots)
-    assert len(produced) == 48
+    assert len(produced) == 48 + 15
+    assert m.bits(produced[48][2], 44, 37) == 1
+    assert m.bits(produced[48][2], 52, 45) == 4
     assert block.errors == 7
 
+    for symbol in second.received:
+        feed_all(block, m.pilot_beats(symbol))
     feed_all(block, m.pilot_beats(first.received[0])[:1])
     assert block.errors == 8
 
     produced = feed_all(block, m.slot_packet(second.config))
-    assert m.bits(produced[0][2], 44, 37) == 1
+    assert m.bits(produced[0][2], 44, 37) == 2
     assert m.bits(produced[0][2], 52, 45) == 8
 
     block.reset()
     assert block.errors == 0 and block.sequence == 0 and block.kernel[0] != 0
+
+
+def test_discarded_slot_packets_return_credits():
+    valid = small_slot(seed=12, prb_count=1, symbols=(4,))
+    block = m.Block(auto_slot_credit=False)
+    feed_all(block, m.kernel_packet(m.kernel_table()))
+
+    empty = m.slot_packet(m.SlotConfig(first_prb=0, prb_count=1, symbols=[]))
+    short = m.slot_packet(valid.config)[:15]
+    short[-1] = (1, 1, short[-1][2])
+    feed_all(block, empty)
+    feed_all(block, short)
+    assert block.errors == 2 and block.returned_slots == 2 and block.slot_credits == 0
+
+    block.return_slot_credit()
+    block.return_slot_credit()
+    produced = feed_all(block, m.slot_beats(valid))
+    assert len(produced) == 15 + 24
+    assert m.bits(produced[0][2], 44, 37) == 0
+    assert m.bits(produced[0][2], 52, 45) == 2
+
+    block = m.Block()
+    feed_all(block, m.kernel_packet(m.kernel_table()))
+    feed_all(block, empty)
+    feed_all(block, short)
+    assert len(feed_all(block, m.slot_beats(valid))) == 15 + 24
 
 
 def test_block_holds_next_header_until_slot_ends():

@@ -252,13 +252,14 @@ module taberg_ce
   );
 
   tce_sram_weights u_sram_weights (
-    .clk   (clk_gated),
-    .we    (wgt_we),
-    .waddr (wgt_waddr),
-    .wdata (wgt_wdata),
-    .re    (wgt_re),
-    .raddr (wgt_raddr),
-    .rdata (wgt_rdata)
+    .clk     (clk_gated),
+    .test_en (scan_en),
+    .we      (wgt_we),
+    .waddr   (wgt_waddr),
+    .wdata   (wgt_wdata),
+    .re      (wgt_re),
+    .raddr   (wgt_raddr),
+    .rdata   (wgt_rdata)
   );
 
   tce_lane_sched #(
@@ -365,15 +366,16 @@ module taberg_ce
   );
 
   tce_sram_reorder u_sram_reorder (
-    .clk   (clk_gated),
-    .we    (rob_we),
-    .wbank (rob_wbank),
-    .waddr (rob_waddr),
-    .wdata (rob_wdata),
-    .re    (rob_re),
-    .rbank (rob_rbank),
-    .raddr (rob_raddr),
-    .rdata (rob_rdata)
+    .clk     (clk_gated),
+    .test_en (scan_en),
+    .we      (rob_we),
+    .wbank   (rob_wbank),
+    .waddr   (rob_waddr),
+    .wdata   (rob_wdata),
+    .re      (rob_re),
+    .rbank   (rob_rbank),
+    .raddr   (rob_raddr),
+    .rdata   (rob_rdata)
   );
 
 endmodule

@@ -73,12 +73,12 @@ module tce_covsynth
   end
 
   // running phasors and kernel terms, I and Q
-  logic [15:0] delay_i [2];
-  logic [15:0] delay_q [2];
-  logic [15:0] doppler_i [2];
-  logic [15:0] doppler_q [2];
-  logic [15:0] term_i [2];
-  logic [15:0] term_q [2];
+  logic [1:0][15:0] delay_i;
+  logic [1:0][15:0] delay_q;
+  logic [1:0][15:0] doppler_i;
+  logic [1:0][15:0] doppler_q;
+  logic [1:0][15:0] term_i;
+  logic [1:0][15:0] term_q;
 
   // operand select
   slot_params_t            params;

@@ -358,9 +358,9 @@ module tce_filter
   end
 
   // weight rows, double buffered
-  // Row code c (row c - 1) uses buffer c & 1. Rows 6 to 11 are read as rows
-  // 4 to -1, conjugated and reversed.
-  logic [35:0]            row_buffer [2][6];
+  // Row code c (row c - 1) uses entries 6 (c & 1) to 6 (c & 1) + 5. Rows 6
+  // to 11 are read as rows 4 to -1, conjugated and reversed.
+  logic [11:0][35:0]      row_buffer;
   logic [3:0]             fetch_code;
   logic [2:0]             fetch_tap;
   logic [3:0]             retired;
@@ -419,7 +419,7 @@ module tce_filter
 
   always_ff @(posedge clk) begin
     if (fetch_pipe[1]) begin
-      row_buffer[fetch_parity[1]][fetch_slot[5:3]] <= wgt_rdata[35:0];
+      row_buffer[(fetch_parity[1] ? 4'd6 : 4'd0) + 4'(fetch_slot[5:3])] <= wgt_rdata[35:0];
     end
   end
 
@@ -444,7 +444,7 @@ module tce_filter
 
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      flt_weight <= row_buffer[select_row[0]][weight_tap];
+      flt_weight <= row_buffer[(select_row[0] ? 4'd6 : 4'd0) + 4'(weight_tap)];
       flt_weight_conj <= mirror;
     end
   end
@@ -463,9 +463,9 @@ module tce_filter
   end
 
   // estimates, paired by antenna into reorder words
-  logic [31:0]            estimate [8];
+  logic [7:0][31:0]       estimate;
   logic [7:0]             estimate_have;
-  logic [3:0]             subcarrier [2];
+  logic [1:0][3:0]        subcarrier;
 
   function automatic logic [15:0] saturate16(logic [41:0] value);
     logic signed [26:0] shifted;

@@ -115,15 +115,15 @@ module tce_ingress
   end
 
   // bank state
-  logic              write_bank;
-  logic              pilot_bank;
-  logic [1:0]        awaiting;
-  logic [30:0]       bank_seed [2][4];
-  logic [4:0]        bank_class [2][2];
-  logic [5:0]        bank_shift [2];
-  logic [8:0]        bank_last_prb [2];
-  logic [7:0]        slot_count;
-  logic [7:0]        error_count;
+  logic                  write_bank;
+  logic                  pilot_bank;
+  logic [1:0]            awaiting;
+  logic [1:0][3:0][30:0] bank_seed;
+  logic [1:0][1:0][4:0]  bank_class;
+  logic [1:0][5:0]       bank_shift;
+  logic [1:0][8:0]       bank_last_prb;
+  logic [7:0]            slot_count;
+  logic [7:0]            error_count;
 
   // kernel reads in flight
   logic       read_pending;
@@ -154,6 +154,7 @@ module tce_ingress
   logic        slot_beat;
   logic        slot_accept;
   logic        slot_length_bad;
+  logic        slot_discard;
   logic        kernel_first;
   logic        kernel_write;
   logic        kernel_read;
@@ -181,6 +182,8 @@ module tce_ingress
   assign slot_beat = packet_next & packet_slot & ~packet_drop;
   assign slot_accept = slot_beat & in_last_q & (packet_beat == LAST_SLOT_BEAT) & ~fields_invalid;
   assign slot_length_bad = slot_beat & (in_last_q ^ (packet_beat == LAST_SLOT_BEAT));
+  // a credited slot packet that is discarded hands its credit back
+  assign slot_discard = (slot_first & slot_credit_ok & in_last_q) | slot_length_bad | (slot_beat & in_last_q & (packet_beat == LAST_SLOT_BEAT) & fields_invalid);
   assign kernel_write = packet_next & packet_kernel;
   assign kernel_read = slot_beat & (packet_beat >= 4'd4);
   assign kernel_index = packet_beat - 4'd4;
@@ -189,15 +192,11 @@ module tce_ingress
     packet_error = 1'b0;
     if (slot_first & ~slot_credit_ok)
       packet_error = 1'b1;
-    if (slot_first & slot_credit_ok & in_last_q)
+    if (slot_discard)
       packet_error = 1'b1;
     if (kernel_first & in_last_q)
       packet_error = 1'b1;
     if (unknown_first)
-      packet_error = 1'b1;
-    if (slot_length_bad)
-      packet_error = 1'b1;
-    if (slot_beat & in_last_q & (packet_beat == LAST_SLOT_BEAT) & fields_invalid)
       packet_error = 1'b1;
   end
 
@@ -284,12 +283,16 @@ module tce_ingress
     end
   end
 
+  logic [1:0][4:0] write_class;
+
+  assign write_class = bank_class[write_bank];
+
   always_ff @(posedge clk) begin
     if (kernel_write) begin
       krn_addr <= kernel_pointer;
       krn_wdata <= in_data_q[63:0];
     end else if (kernel_read) begin
-      krn_addr <= (kernel_index < 4'd6) ? {bank_class[write_bank][0], kernel_index[2:0]} : {bank_class[write_bank][1], 3'(kernel_index - 4'd6)};
+      krn_addr <= (kernel_index < 4'd6) ? {write_class[0], kernel_index[2:0]} : {write_class[1], 3'(kernel_index - 4'd6)};
     end
   end
 
@@ -364,6 +367,7 @@ module tce_ingress
 
   // pilot position
   logic       symbol_start;
+  logic       slot_start;
   logic [3:0] beat_index;
   logic [8:0] prb_next;
   logic [8:0] prb_index;
@@ -382,10 +386,12 @@ module tce_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       symbol_start <= 1'b1;
+      slot_start <= 1'b1;
       beat_index <= 4'd0;
       symbol_count <= 2'd0;
     end else if (pilot_ok) begin
       symbol_start <= last_of_symbol;
+      slot_start <= last_of_slot;
       beat_index <= last_of_prb ? 4'd0 : beat_index + 4'd1;
       if (last_of_slot)
         symbol_count <= 2'd0;
@@ -420,47 +426,79 @@ module tce_ingress
   end
 
   // gold start state, one jump of 12 * 2^k steps per cycle
-  logic [30:0] next_x1;
-  logic [30:0] next_x2;
+  logic [30:0] jump_x1;
+  logic [30:0] jump_x2;
+  logic [30:0] step_x1;
+  logic [30:0] step_x2;
   logic [30:0] run_x1;
   logic [30:0] run_x2;
   logic [8:0]  jump_prb;
   logic [3:0]  jump_step;
   logic        jump_active;
+  logic        jump_done;
+  logic        jump_slot;
+  logic        jump_bank;
   logic [8:0][30:0] x1_jumped;
   logic [8:0][30:0] x2_jumped;
 
   for (genvar k = 0; k < 9; k++) begin : g_jump
     localparam gold_matrix_t X1_ROWS = x1_jump(12 << k);
     localparam gold_matrix_t X2_ROWS = x2_jump(12 << k);
-    assign x1_jumped[k] = gold_apply(X1_ROWS, next_x1);
-    assign x2_jumped[k] = gold_apply(X2_ROWS, next_x2);
+    assign x1_jumped[k] = gold_apply(X1_ROWS, jump_x1);
+    assign x2_jumped[k] = gold_apply(X2_ROWS, jump_x2);
   end
 
-  // symbol 0 of a slot starts during its packet when no older slot waits for
-  // pilots, and every later symbol starts at the first beat of the one before
-  logic        start_slot;
-  logic        start_symbol;
-  logic        start_other;
-  logic        start_next;
-  logic [30:0] start_seed;
-  logic [8:0]  start_prb;
+  assign step_x1 = jump_prb[jump_step] ? x1_jumped[jump_step] : jump_x1;
+  assign step_x2 = jump_prb[jump_step] ? x2_jumped[jump_step] : jump_x2;
+  assign jump_done = jump_active & (jump_step == 4'd8);
 
-  assign start_slot = slot_first & slot_credit_ok & ~awaiting[pilot_bank];
+  // Symbol 0 of a slot is jumped from its bank after the slot packet's first
+  // beat, whatever the pilots of the older slot are doing. A later symbol is
+  // jumped at the first beat of the one before and takes the engine from a
+  // bank jump, which then starts again, because only the later symbol has a
+  // deadline that close.
+  logic [1:0]       slot_pending;
+  logic [1:0][30:0] bank_x1;
+  logic [1:0][30:0] bank_x2;
+  logic [30:0]      symbol_x1;
+  logic [30:0]      symbol_x2;
+  logic             start_symbol;
+  logic             start_bank;
+  logic             queued_bank;
+  logic             bank_restart;
+  logic [3:0][30:0] pilot_seeds;
+  logic [3:0][30:0] queued_seeds;
+  logic [30:0]      start_seed;
+  logic [8:0]       start_prb;
+
   assign start_symbol = pilot_ok & symbol_start & (3'(symbol_count) + 3'd1 < symbols_in_slot);
-  assign start_other = pilot_ok & symbol_start & (3'(symbol_count) + 3'd1 >= symbols_in_slot) & awaiting[~pilot_bank];
-  assign start_next = start_slot | start_symbol | start_other;
+  assign queued_bank = slot_pending[pilot_bank] ? pilot_bank : ~pilot_bank;
+  assign start_bank = ~jump_active & ~start_symbol & (slot_pending != 2'b00);
+  assign bank_restart = slot_first & slot_credit_ok & jump_active & jump_slot & (jump_bank == write_bank);
+
+  assign pilot_seeds = bank_seed[pilot_bank];
+  assign queued_seeds = bank_seed[queued_bank];
 
   always_comb begin
-    if (start_slot) begin
-      start_seed = in_data_q[94:64];
-      start_prb = in_data_q[12:4];
-    end else if (start_symbol) begin
-      start_seed = bank_seed[pilot_bank][symbol_count + 2'd1];
+    if (start_symbol) begin
+      start_seed = pilot_seeds[symbol_count + 2'd1];
       start_prb = slot_params[pilot_bank].first_prb;
     end else begin
-      start_seed = bank_seed[~pilot_bank][0];
-      start_prb = slot_params[~pilot_bank].first_prb;
+      start_seed = queued_seeds[0];
+      start_prb = slot_params[queued_bank].first_prb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_pending <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (jump_done & jump_slot & (jump_bank == 1'(b)))
+          slot_pending[b] <= 1'b0;
+        if (slot_first & slot_credit_ok & (write_bank == 1'(b)))
+          slot_pending[b] <= 1'b1;
+      end
     end
   end
 
@@ -468,9 +506,11 @@ module tce_ingress
     if (rst) begin
       jump_active <= 1'b0;
       jump_step <= 4'd0;
-    end else if (start_next) begin
+    end else if (start_symbol | start_bank) begin
       jump_active <= 1'b1;
       jump_step <= 4'd0;
+    end else if (bank_restart) begin
+      jump_active <= 1'b0;
     end else if (jump_active) begin
       jump_active <= jump_step != 4'd8;
       jump_step <= jump_step + 4'd1;
@@ -478,14 +518,31 @@ module tce_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (start_next) begin
-      next_x1 <= X1_START;
-      next_x2 <= gold_apply(X2_START_MAP, start_seed);
+    if (start_symbol | start_bank) begin
+      jump_x1 <= X1_START;
+      jump_x2 <= gold_apply(X2_START_MAP, start_seed);
       jump_prb <= start_prb;
-    end else if (jump_active & jump_prb[jump_step]) begin
-      next_x1 <= x1_jumped[jump_step];
-      next_x2 <= x2_jumped[jump_step];
+      jump_slot <= ~start_symbol;
+      jump_bank <= start_symbol ? pilot_bank : queued_bank;
+    end else if (jump_active) begin
+      jump_x1 <= step_x1;
+      jump_x2 <= step_x2;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (jump_done & ~jump_slot) begin
+      symbol_x1 <= step_x1;
+      symbol_x2 <= step_x2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      if (jump_done & jump_slot & (jump_bank == 1'(b))) begin
+        bank_x1[b] <= step_x1;
+        bank_x2[b] <= step_x2;
+      end
   end
 
   // the generator takes up the start state at the first beat of a symbol
@@ -495,8 +552,19 @@ module tce_ingress
   logic        gold_even;
   logic        gold_odd;
 
-  assign gold_x1 = symbol_start ? next_x1 : run_x1;
-  assign gold_x2 = symbol_start ? next_x2 : run_x2;
+  always_comb begin
+    if (slot_start) begin
+      gold_x1 = bank_x1[pilot_bank];
+      gold_x2 = bank_x2[pilot_bank];
+    end else if (symbol_start) begin
+      gold_x1 = symbol_x1;
+      gold_x2 = symbol_x2;
+    end else begin
+      gold_x1 = run_x1;
+      gold_x2 = run_x2;
+    end
+  end
+
   assign gold_even = gold_x1[0] ^ gold_x2[0];
   assign gold_odd = gold_x1[1] ^ gold_x2[1];
 
@@ -563,7 +631,7 @@ module tce_ingress
   logic             diff_valid;
   logic             diff_first;
   logic             diff_last;
-  logic [15:0]      diff_abs [8];
+  logic [7:0][15:0] diff_abs;
 
   always_ff @(posedge clk) begin
     if (stg_wr_en) begin
@@ -597,8 +665,8 @@ module tce_ingress
   logic             square_valid;
   logic             square_first;
   logic             square_last;
-  logic [31:0]      square_outer [8];
-  logic [15:0]      square_cross [8];
+  logic [7:0][31:0] square_outer;
+  logic [7:0][15:0] square_cross;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -612,8 +680,10 @@ module tce_ingress
       square_first <= diff_first;
       square_last <= diff_last;
       for (int j = 0; j < 8; j++) begin
-        square_outer[j] <= {16'(diff_abs[j][15:8]) * 16'(diff_abs[j][15:8]), 16'(diff_abs[j][7:0]) * 16'(diff_abs[j][7:0])};
-        square_cross[j] <= 16'(diff_abs[j][15:8]) * 16'(diff_abs[j][7:0]);
+        logic [15:0] magnitude;
+        magnitude = diff_abs[j];
+        square_outer[j] <= {16'(magnitude[15:8]) * 16'(magnitude[15:8]), 16'(magnitude[7:0]) * 16'(magnitude[7:0])};
+        square_cross[j] <= 16'(magnitude[15:8]) * 16'(magnitude[7:0]);
       end
     end
   end
@@ -699,7 +769,7 @@ module tce_ingress
   assign sigma2 = (rounded > 35'd65535) ? 16'hffff : rounded[15:0];
 
   // descriptor queue, one entry per staging PRB slot
-  prb_desc_t        desc_queue [16];
+  prb_desc_t [15:0] desc_queue;
   logic [4:0]       desc_write;
   logic [4:0]       desc_solver;
   logic [4:0]       desc_filter;
@@ -780,7 +850,7 @@ module tce_ingress
       dm_slot_credit <= 1'b0;
     end else begin
       credit_owed <= credit_owed + 8'(beat_return) + (desc_release ? 8'(BEATS_PER_PRB) : 8'd0) - 8'(credit_next);
-      slot_owed <= slot_owed + 2'(bank_free[0]) + 2'(bank_free[1]) - 2'(slot_next);
+      slot_owed <= slot_owed + 2'(bank_free[0]) + 2'(bank_free[1]) + 2'(slot_discard) - 2'(slot_next);
       dm_credit <= credit_next;
       dm_slot_credit <= slot_next;
     end

@@ -78,9 +78,9 @@ module tce_solver
   logic [35:0]              matrix_valid;
   logic [41:0][35:0]        vector;
   logic [83:0]              vector_state;
-  logic [16:0]              y1 [6];
-  logic [4:0]               shift_scale [6];
-  logic [4:0]               shift_diagonal [6];
+  logic [5:0][16:0]         y1;
+  logic [5:0][4:0]          shift_scale;
+  logic [5:0][4:0]          shift_diagonal;
   logic [5:0]               y1_valid;
   logic [16:0]              d_min;
   logic [2:0]               n;
@@ -366,7 +366,7 @@ module tce_solver
   logic             time_write;
   logic             time_write_matrix;
   logic [2:0]       time_write_row;
-  cplx18_t          time_write_value [4];
+  cplx18_t [3:0]    time_write_value;
   logic [3:0]       time_write_negative;
   cplx18_t          time_store_value [4];
   logic [2:0]       time_row;
@@ -424,9 +424,11 @@ module tce_solver
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      time_store_value[q] = time_write_value[q];
+      cplx18_t written;
+      written = time_write_value[q];
+      time_store_value[q] = written;
       if (time_write_negative[q]) begin
-        time_store_value[q][35:18] = 18'(-$signed(time_write_value[q][35:18]));
+        time_store_value[q][35:18] = 18'(-$signed(written[35:18]));
       end
     end
   end

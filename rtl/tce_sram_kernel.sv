@@ -9,6 +9,13 @@ module tce_sram_kernel (
 );
 
   logic clk_ram;
+  logic access;
+  logic write;
+
+  // no access in scan shift, where the pins come from scan flops and the
+  // gate is open, so shifting cannot write the table
+  assign access = ce & ~test_en;
+  assign write = we & ~test_en;
 
   tce_clock_gate u_gate (
     .clk       (clk),
@@ -19,8 +26,8 @@ module tce_sram_kernel (
 
   fakeram_256x64 u_ram (
     .clk     (clk_ram),
-    .ce_in   (ce),
-    .we_in   (we),
+    .ce_in   (access),
+    .we_in   (write),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)

@@ -1,5 +1,6 @@
 module tce_sram_reorder (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         we,
   input  logic         wbank,
   input  logic [7:0]   waddr,
@@ -17,10 +18,11 @@ module tce_sram_reorder (
   logic [1:0][63:0]  bank_rdata;
   logic              rbank_q;
 
-  // bank ports, a write wins over a read of the same bank
+  // bank ports, a write wins over a read of the same bank, and no access
+  // in scan shift
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign write_bank[b] = we & (wbank == 1'(b));
-    assign read_bank[b] = re & (rbank == 1'(b));
+    assign write_bank[b] = we & ~test_en & (wbank == 1'(b));
+    assign read_bank[b] = re & ~test_en & (rbank == 1'(b));
     assign access[b] = write_bank[b] | read_bank[b];
     assign addr[b] = write_bank[b] ? waddr : raddr;
 

@@ -11,12 +11,18 @@ module tce_sram_staging (
 );
 
   logic       access;
+  logic       enable;
+  logic       write;
   logic       clk_ram;
   logic [7:0] addr;
 
   assign access = wr_en | rd_req;
   assign rd_gnt = rd_req & ~wr_en;
   assign addr = wr_en ? wr_addr : rd_addr;
+
+  // no access in scan shift
+  assign enable = access & ~test_en;
+  assign write = wr_en & ~test_en;
 
   tce_clock_gate u_gate (
     .clk       (clk),
@@ -28,8 +34,8 @@ module tce_sram_staging (
   // low half of the beat
   fakeram_256x64 u_ram_low (
     .clk     (clk_ram),
-    .ce_in   (access),
-    .we_in   (wr_en),
+    .ce_in   (enable),
+    .we_in   (write),
     .addr_in (addr),
     .wd_in   (wr_data[63:0]),
     .rd_out  (rd_data[63:0])
@@ -38,8 +44,8 @@ module tce_sram_staging (
   // high half of the beat
   fakeram_256x64 u_ram_high (
     .clk     (clk_ram),
-    .ce_in   (access),
-    .we_in   (wr_en),
+    .ce_in   (enable),
+    .we_in   (write),
     .addr_in (addr),
     .wd_in   (wr_data[127:64]),
     .rd_out  (rd_data[127:64])

@@ -1,5 +1,6 @@
 module tce_sram_weights (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         we,
   input  logic [6:0]   waddr,
   input  logic [63:0]  wdata,
@@ -8,13 +9,20 @@ module tce_sram_weights (
   output logic [63:0]  rdata
 );
 
+  logic read;
+  logic write;
+
+  // no access in scan shift
+  assign read = re & ~test_en;
+  assign write = we & ~test_en;
+
   fakeregfile_128x64 u_ram (
     .rclk      (clk),
     .wclk      (clk),
     .raddr_in  (raddr),
     .waddr_in  (waddr),
-    .ren_in    (re),
-    .wen_in    (we),
+    .ren_in    (read),
+    .wen_in    (write),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
     .rdata_out (rdata)
