@@ -52,8 +52,8 @@
    "+test=errors +seed=7",
    "+test=slots +seed=8",
    "+test=rank +seed=9",
+   "+test=directed +seed=11",
    "+test=mixed1 +seed=10",
-   "+test=mixed2 +seed=11",
    "+test=mixed3 +seed=12"
   ]
  },

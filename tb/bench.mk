@@ -8,10 +8,13 @@ BENCH_JOBS ?= 2
 BENCH_RTL := $(shell cat rtl/files.f)
 BENCH_MODELS := $(wildcard tb/models/*.sv tb/models/*.v)
 BENCH_FILES := tb/taberg_ce_tb.sv
+# assertions on internal signals, bound into the design; only this build carries
+# them, because the sign-off bench keeps to the ports so that it runs on netlists
+BENCH_PROBES := tb/taberg_ce_probes.sv
 BENCH_CASES := $(wildcard tests/cases/*.hex)
 
 # run name and plusargs, the same list as the bench entry of design.json
-BENCH_RUNS := workload load68 idle resets backpressure config errors slots rank mixed1 mixed2 mixed3
+BENCH_RUNS := workload load68 idle resets backpressure config errors slots rank directed mixed1 mixed3
 bench_args_workload := +test=workload +seed=1
 bench_args_load68 := +test=load68 +seed=2
 bench_args_idle := +test=idle +seed=3
@@ -21,19 +24,19 @@ bench_args_config := +test=config +seed=6
 bench_args_errors := +test=errors +seed=7
 bench_args_slots := +test=slots +seed=8
 bench_args_rank := +test=rank +seed=9
+bench_args_directed := +test=directed +seed=11
 bench_args_mixed1 := +test=mixed1 +seed=10
-bench_args_mixed2 := +test=mixed2 +seed=11
 bench_args_mixed3 := +test=mixed3 +seed=12
 
 .PHONY: bench bench-build bench-cases $(addprefix bench-,$(BENCH_RUNS))
 
 # the same optimization and start state as the sign-off build
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_PROBES)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --x-initial unique --x-assign unique --top-module taberg_ce_tb -o taberg_ce_tb \
 	  -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_PROBES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_BIN)

@@ -25,8 +25,45 @@ module scan_shift_tb;
   string         response_file;
   integer        cycles;
   integer        response;
+  integer        credits;
+  integer        changed_after_shift;
+  integer        changed_after_reset;
 
   taberg_ce dut (.*);
+
+  function automatic logic [63:0] kernel_word(int address);
+    logic [31:0] low;
+    low = 32'(address) * 32'h9e3779b9;
+    return {~low ^ 32'h5a5a0f0f, low ^ {24'd0, 8'(address)}};
+  endfunction
+
+  // words of the kernel SRAM that differ from the loaded table
+  function automatic int kernel_changes();
+    int count;
+    count = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (dut.\u_sram_kernel.u_ram .mem[address] !== kernel_word(address)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (dm_credit_clear) begin
+      credits <= 0;
+    end else begin
+      credits <= credits + int'(dm_credit) - int'(dm_valid);
+    end
+  end
+
+  task automatic reset_block();
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk_core);
+    rst_n = 1'b1;
+    while (dm_credit_clear !== 1'b0) @(negedge clk_core);
+    repeat (200) @(negedge clk_core);
+  endtask
 
   // shift clock, 100 MHz
   always #5 clk_core = ~clk_core;
@@ -45,20 +82,52 @@ module scan_shift_tb;
     response = $fopen(response_file, "w");
 
     rst_n = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     scan_in = '0;
     dm_valid = 1'b0;
     dm_data = '0;
     dm_cfg = 1'b0;
     dm_last = 1'b0;
-    eq_tready = 1'b0;
+    eq_tready = 1'b1;
 
+    // kernel table loaded in the functional mode, a beat for each credit held
+    @(negedge clk_core);
+    reset_block();
+    for (int beat = 0; beat <= 256; ) begin
+      dm_valid = credits > 0;
+      dm_cfg = 1'b1;
+      dm_last = beat == 256;
+      dm_data = (beat == 0) ? 128'h2 : {64'd0, kernel_word(beat - 1)};
+      if (dm_valid) begin
+        beat++;
+      end
+      @(negedge clk_core);
+    end
+    dm_valid = 1'b0;
+    dm_cfg = 1'b0;
+    dm_last = 1'b0;
+    repeat (100) @(negedge clk_core);
+    if (kernel_changes() != 0) begin
+      $fatal(1, "kernel table not loaded in the functional mode: %0d of 256 words differ", kernel_changes());
+    end
+
+    scan_en = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk_core);
       $fdisplay(response, "%h", scan_out);
       scan_in = stimulus[cycle];
     end
     $fclose(response);
+
+    // the table before any functional edge, and after a reset
+    scan_en = 1'b0;
+    changed_after_shift = kernel_changes();
+    @(negedge clk_core);
+    reset_block();
+    changed_after_reset = kernel_changes();
+    $display("kernel table after shift: %0d of 256 words differ", changed_after_shift);
+    $display("kernel table after reset: %0d of 256 words differ", changed_after_reset);
+    $display("scan kernel: %s", (changed_after_shift == 0 && changed_after_reset == 0) ? "pass" : "FAIL");
     $finish;
   end
 

@@ -30,6 +30,7 @@ module taberg_ce_tb;
   localparam logic [7:0] CMD_MARK = 8'd5;
   localparam logic [7:0] CMD_WINDOW = 8'd6;
   localparam logic [7:0] CMD_END = 8'd7;
+  localparam logic [7:0] CMD_SCAN = 8'd8;
 
   // expected line: control, tag, tuser, tdata
   localparam int E_LAST = 0;
@@ -98,6 +99,7 @@ module taberg_ce_tb;
   logic seen_clear;
   logic seen_credit;
   logic seen_slot_credit;
+  logic seen_beat;
   logic seen_valid;
   logic seen_ready;
   logic seen_last;
@@ -140,7 +142,11 @@ module taberg_ce_tb;
   int end_tail;
   int end_count;
   bit end_met;
+  int scan_left;
   logic [31:0] traffic_state;
+
+  // beat credits as seen at the ports, apart from the demapper's own count
+  int link_credits;
 
   // inputs for the next cycle, applied at the falling edge
   logic next_rst_n;
@@ -149,6 +155,7 @@ module taberg_ce_tb;
   logic next_cfg;
   logic next_last;
   logic next_ready;
+  logic next_scan_en;
 
   // reset driver
   bit reset_armed;
@@ -249,6 +256,7 @@ module taberg_ce_tb;
     next_cfg = 1'b0;
     next_last = 1'b0;
     next_ready = 1'b0;
+    next_scan_en = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
 
@@ -289,6 +297,8 @@ module taberg_ce_tb;
     end_tail = 0;
     end_count = 0;
     end_met = 1'b0;
+    scan_left = 0;
+    link_credits = 0;
 
     reset_armed = 1'b0;
     reset_fired = 1'b0;
@@ -367,6 +377,7 @@ module taberg_ce_tb;
     dm_cfg <= next_cfg;
     dm_last <= next_last;
     eq_tready <= next_ready;
+    scan_en <= next_scan_en;
   end
 
   task automatic step();
@@ -375,6 +386,7 @@ module taberg_ce_tb;
     seen_clear = dm_credit_clear;
     seen_credit = dm_credit;
     seen_slot_credit = dm_slot_credit;
+    seen_beat = dm_valid;
     seen_valid = eq_tvalid;
     seen_ready = eq_tready;
     seen_last = eq_tlast;
@@ -383,6 +395,7 @@ module taberg_ce_tb;
 
     watch_reset();
     watch_stream();
+    watch_link();
     keep_credits();
     account_busy();
     run_demapper();
@@ -447,8 +460,9 @@ module taberg_ce_tb;
           if (!seen_credit) begin
             fail($sformatf("dm_credit low in cycle %0d of the 192 after dm_credit_clear fell", burst_cycle - 2));
           end
-          if (seen_slot_credit != (burst_cycle < 4)) begin
-            fail($sformatf("dm_slot_credit %0b in cycle %0d after dm_credit_clear fell", seen_slot_credit, burst_cycle - 2));
+          // later in the burst a slot credit may come back from a discarded slot packet
+          if (burst_cycle < 4 && !seen_slot_credit) begin
+            fail($sformatf("dm_slot_credit low in cycle %0d after dm_credit_clear fell", burst_cycle - 2));
           end
         end
         if (burst_cycle == 193) begin
@@ -588,6 +602,27 @@ module taberg_ce_tb;
       group_time[symbol_count-1][group_count[symbol_count-1]] = cycle;
       group_prbs[symbol_count-1][group_count[symbol_count-1]] = symbol_beats / 24;
       group_count[symbol_count-1]++;
+    end
+  endtask
+
+  // a beat only while a beat credit is held; a pause may fall between any two beats
+  task automatic watch_link();
+    if (!powered || seen_clear) begin
+      link_credits = 0;
+      return;
+    end
+    if (seen_beat) begin
+      if (link_credits <= 0) begin
+        fail("dm_valid while the demapper holds no beat credit");
+      end
+      link_credits--;
+    end
+    if (link_credits < 0) begin
+      fail("demapper beat credit count below zero");
+      link_credits = 0;
+    end
+    if (seen_credit) begin
+      link_credits++;
     end
   endtask
 
@@ -794,6 +829,21 @@ module taberg_ce_tb;
           window_kind = int'(data[15:8]);
           slot_cycles = int'(data[47:16]);
           window_mark = cycle;
+          stim_index++;
+          return 1'b1;
+        end
+        CMD_SCAN: begin
+          if (scan_left == 0 && !next_scan_en) begin
+            scan_left = int'(data[39:8]);
+            next_scan_en = 1'b1;
+            return 1'b0;
+          end
+          if (scan_left > 0) begin
+            scan_left--;
+            last_progress = cycle;
+            return 1'b0;
+          end
+          next_scan_en = 1'b0;
           stim_index++;
           return 1'b1;
         end

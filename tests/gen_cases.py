@@ -44,6 +44,7 @@ CMD_DRAIN = 4
 CMD_MARK = 5
 CMD_WINDOW = 6
 CMD_END = 7
+CMD_SCAN = 8
 
 # reset triggers
 AT_ONCE = 0
@@ -65,7 +66,6 @@ class Case:
         self.header = CMD_HEADER | (watchdog << 8) | (ready << 40) | (int(measure) << 48)
         self.lines = []
         self.segments = []
-        self.lost_credits = 0
 
     # stimulus
 
@@ -87,8 +87,6 @@ class Case:
                 if not slot_credit:
                     flags |= F_NO_SLOT_CREDIT
                 self.block.slot_credits = 1 if slot_credit else 0
-                if slot_credit and len(beats) != m.SLOT_PACKET_BEATS:
-                    self.lost_credits += 1
             self.add(release, flags, need, data)
             self.block.feed(cfg, last, data)
 
@@ -124,6 +122,9 @@ class Case:
     def window(self, kind, slot_cycles=SLOT_CYCLES):
         self.command(CMD_WINDOW, kind | (slot_cycles << 8))
 
+    def scan(self, cycles):
+        self.command(CMD_SCAN, cycles)
+
     def reset(self, trigger=AT_ONCE, length=3, credits=0, earliest=0, latest=0, garbage=False, release=0):
         value = length | (trigger << 16) | (int(garbage) << 18)
         value |= (earliest << 24) | (latest << 56) | (credits << 88)
@@ -133,10 +134,10 @@ class Case:
         self.command(CMD_RESUME)
         self.segments.append(list(self.block.output))
         self.block.reset()
-        self.lost_credits = 0
 
+    # a slot packet that is discarded after the credit check returns its credit
     def end(self, tail=200):
-        self.command(CMD_END, (2 - self.lost_credits) | (tail << 8))
+        self.command(CMD_END, 2 | (tail << 8))
         self.segments.append(list(self.block.output))
 
     # files
@@ -415,19 +416,22 @@ def errors_case():
     case.pilots(first, 1)
     case.packet([(0, 0, rng.randrange(1 << 128)) for _ in range(3)], whole=False)
 
-    # a slot packet of one beat loses its credit
+    # a slot packet of one beat returns its credit
     short = make_slot(rng, 0, 2, (2,))
     case.packet([(1, 1, m.slot_packet(short.config)[0][2])])
     case.drain(10)
 
-    # with the other credit spent, a slot packet goes without one
+    # with both credits spent, a slot packet goes without one
     second = make_slot(rng, 70, 6, (5,))
     case.slot_packet(second)
+    other = make_slot(rng, 100, 1, (8,))
+    case.slot_packet(other)
     refused = make_slot(rng, 80, 3, (5,))
     case.slot_packet(refused, slot_credit=False)
     case.pilots(second, 0)
+    case.pilots(other, 0)
 
-    # a long slot packet loses the other credit
+    # a long slot packet returns its credit
     long = make_slot(rng, 90, 2, (2,))
     packet = m.slot_packet(long.config)
     packet[-1] = (1, 0, 0)
@@ -498,9 +502,15 @@ def rank_case():
     return case
 
 
-def mixed_case(name, seed, ready=75, resets=0):
-    rng = random.Random(seed)
-    case = Case(name, watchdog=400000, ready=ready)
+def mixed_case(name, seeds, ready=75, resets=0):
+    case = Case(name, watchdog=400000 * len(seeds), ready=ready)
+    for seed in seeds:
+        mixed_slots(case, random.Random(seed), resets)
+    case.end()
+    return case
+
+
+def mixed_slots(case, rng, resets):
     table = m.kernel_table()
     case.kernel(table)
     pending = []
@@ -526,6 +536,61 @@ def mixed_case(name, seed, ready=75, resets=0):
         if number in cut:
             case.resume()
             case.kernel(table)
+
+
+def directed_case():
+    rng = random.Random(112)
+    case = Case("directed", watchdog=400000, ready=90)
+    table = m.kernel_table()
+    case.kernel(table)
+
+    # slot B's packet split by slot A's last symbol, with other seeds
+    first = make_slot(rng, 20, 1, (3,), number=1)
+    second = make_slot(rng, 150, 2, (4, 9), number=2)
+    case.slot_packet(first)
+    split = m.slot_packet(second.config)
+    case.packet(split[:10])
+    case.pilots(first, 0)
+    case.packet(split[10:], whole=False)
+    case.pilots(second, 0)
+    case.pilots(second, 1)
+
+    # a kernel packet abandoned by a reset after words 0 to 99, then the
+    # whole table again and a class that straddles words 99 and 100
+    changed = table[64:] + table[:64]
+    case.drain()
+    beats = m.kernel_packet(changed)
+    case.packet(beats[:101])
+    case.reset()
+    for cfg, last, data in beats[101:]:
+        case.add(SLOT_CYCLES, F_CFG | (F_LAST if last else 0), 1, data)
+    case.resume()
+    case.kernel(changed)
+    straddle = make_slot(rng, 60, 3, (2, 11), classes=(12, 4), number=3)
+    case.slot(straddle)
+
+    # scan_en high while idle, then a reset and a slot from the kept table
+    case.drain(20)
+    case.scan(300)
+    case.reset()
+    case.resume()
+    kept = make_slot(rng, 200, 2, (5,), classes=(12, 30), number=4)
+    case.slot(kept)
+
+    # after a reset, a slot packet with N = 0 and one of 15 beats return
+    # their credits, and the next slot reports both errors
+    case.drain()
+    case.reset()
+    case.resume()
+    empty = make_slot(rng, 10, 1, (2,))
+    packet = m.slot_packet(empty.config)
+    packet[0] = (1, 0, packet[0][2] & ~(7 << 22))
+    case.packet(packet)
+    short = m.slot_packet(make_slot(rng, 11, 1, (2,)).config)[:15]
+    short[-1] = (1, 1, short[-1][2])
+    case.packet(short)
+    counted = make_slot(rng, 12, 1, (6,), number=5)
+    case.slot(counted)
     case.end()
     return case
 
@@ -540,9 +605,9 @@ CASES = {
     "errors": errors_case,
     "slots": slots_case,
     "rank": rank_case,
-    "mixed1": lambda: mixed_case("mixed1", 109),
-    "mixed2": lambda: mixed_case("mixed2", 110),
-    "mixed3": lambda: mixed_case("mixed3", 111, ready=35, resets=2),
+    "directed": directed_case,
+    "mixed1": lambda: mixed_case("mixed1", (109, 110)),
+    "mixed3": lambda: mixed_case("mixed3", (111,), ready=35, resets=2),
 }
 
 

@@ -1,0 +1,251 @@
+module taberg_ce_probes (
+  input  logic          clk,
+  input  logic          dm_valid,
+  input  logic [127:0]  dm_data,
+  input  logic          dm_cfg,
+  input  logic          dm_last,
+  input  logic          dm_credit,
+  input  logic          dm_slot_credit,
+  input  logic          dm_credit_clear,
+  input  logic          eq_tvalid,
+  input  logic          rst,
+  input  logic          in_valid_q,
+  input  logic          ingress_busy,
+  input  logic          covsynth_busy,
+  input  logic          solver_busy,
+  input  logic          filter_busy,
+  input  logic          egress_busy,
+  input  logic          root_enable,
+  input  logic [1:0]    slot_owed,
+  input  logic [1:0]    slot_loaded,
+  input  logic          slot_accept,
+  input  logic          symbol_first,
+  input  logic [30:0]   gold_x1,
+  input  logic [30:0]   gold_x2
+);
+
+  localparam int GOLD_NC = 1600;
+  localparam int SLOT_DIP_CYCLES = 16;
+  localparam int MAX_SLOTS = 8;
+  localparam int IDLE_CYCLES = 1000;
+  localparam int BEAT_CREDITS = 192;
+
+  int edges;
+  bit settled;
+
+  // root gate enable: high in the cycle after reset, a sampled beat or a busy flag, low after none
+  logic wake_before;
+
+  always @(posedge clk) begin
+    edges <= edges + 1;
+    if (edges > 2 && root_enable !== wake_before) begin
+      $error("root gate enable %b, but reset, input valid and busy flags were %b in the cycle before", root_enable, wake_before);
+    end
+    wake_before <= rst | in_valid_q | ingress_busy | covsynth_busy | solver_busy | filter_busy | egress_busy;
+  end
+
+  // after 1,000 idle cycles with every beat credit back, no busy flag and a closed root gate
+  int demapper_beat;
+  int idle_cycles;
+
+  always @(posedge clk) begin
+    if (dm_credit_clear || rst) begin
+      demapper_beat = 0;
+      idle_cycles = 0;
+    end else begin
+      demapper_beat = demapper_beat + int'(dm_credit) - int'(dm_valid);
+      idle_cycles = (dm_valid || eq_tvalid || demapper_beat != BEAT_CREDITS) ? 0 : idle_cycles + 1;
+      if (idle_cycles >= IDLE_CYCLES && (root_enable || ingress_busy || covsynth_busy || solver_busy || filter_busy || egress_busy)) begin
+        $error("root gate enable %b, busy flags %b after %0d idle cycles", root_enable,
+               {ingress_busy, covsynth_busy, solver_busy, filter_busy, egress_busy}, idle_cycles);
+      end
+    end
+  end
+
+  // slot credits: demapper, packet in flight, owed and loaded banks add up to two
+  int demapper_slot;
+  bit slot_in_flight;
+  bit in_packet;
+  int packet_beat;
+  bit packet_is_slot;
+  int dip_cycles;
+
+  always @(posedge clk) begin
+    int total;
+    if (dm_credit_clear || rst) begin
+      demapper_slot = 0;
+      slot_in_flight = 1'b0;
+      in_packet = 1'b0;
+      dip_cycles = 0;
+      settled = 1'b1;
+    end else if (settled) begin
+      if (dm_valid && dm_cfg) begin
+        if (!in_packet) begin
+          packet_beat = 0;
+          packet_is_slot = dm_data[3:0] == 4'd1;
+          if (packet_is_slot && demapper_slot > 0) begin
+            demapper_slot--;
+            slot_in_flight = 1'b1;
+          end
+        end else begin
+          packet_beat++;
+        end
+        if (packet_is_slot && (dm_last || packet_beat == 15)) begin
+          slot_in_flight = 1'b0;
+        end
+        in_packet = !dm_last;
+      end
+      if (dm_slot_credit) begin
+        demapper_slot++;
+      end
+
+      total = demapper_slot + int'(slot_in_flight) + int'(slot_owed) + int'(slot_loaded[0]) + int'(slot_loaded[1]);
+      if (total > 2) begin
+        $error("slot credits add up to %0d: demapper %0d, in flight %0d, owed %0d, loaded banks %b",
+               total, demapper_slot, slot_in_flight, slot_owed, slot_loaded);
+      end
+      dip_cycles = (total < 2) ? dip_cycles + 1 : 0;
+      if (dip_cycles > SLOT_DIP_CYCLES) begin
+        $error("slot credits add up to %0d for %0d cycles: demapper %0d, in flight %0d, owed %0d, loaded banks %b",
+               total, dip_cycles, demapper_slot, slot_in_flight, slot_owed, slot_loaded);
+      end
+    end
+  end
+
+  // gold start state at each symbol's first pilot, from the seeds of the accepted slot packets
+  logic [30:0] candidate_seed [4];
+  int candidate_first;
+  int candidate_symbols;
+  logic [30:0] slot_seed [MAX_SLOTS][4];
+  int slot_first [MAX_SLOTS];
+  int slot_symbols [MAX_SLOTS];
+  int slot_head;
+  int slot_count;
+  int symbol_index;
+  bit gold_in_packet;
+  int gold_beat;
+  bit gold_slot;
+
+  function automatic logic [30:0] lfsr_advance(logic [30:0] window, logic [30:0] taps, int steps);
+    for (int n = 0; n < steps; n++) begin
+      window = {^(window & taps), window[30:1]};
+    end
+    return window;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [30:0] expected_x1;
+    logic [30:0] expected_x2;
+    int steps;
+    int at;
+    if (rst || dm_credit_clear) begin
+      slot_head = 0;
+      slot_count = 0;
+      symbol_index = 0;
+      gold_in_packet = 1'b0;
+    end else begin
+      if (slot_accept) begin
+        at = (slot_head + slot_count) % MAX_SLOTS;
+        slot_seed[at] = candidate_seed;
+        slot_first[at] = candidate_first;
+        slot_symbols[at] = candidate_symbols;
+        if (slot_count < MAX_SLOTS) begin
+          slot_count++;
+        end
+      end
+
+      if (symbol_first) begin
+        if (slot_count == 0) begin
+          $error("first pilot of a symbol with no accepted slot packet");
+        end else begin
+          steps = GOLD_NC + 12 * slot_first[slot_head];
+          expected_x1 = lfsr_advance(31'd1, 31'h9, steps);
+          expected_x2 = lfsr_advance(slot_seed[slot_head][symbol_index], 31'hf, steps);
+          if (gold_x1 !== expected_x1 || gold_x2 !== expected_x2) begin
+            $error("gold start state %h %h at symbol %0d of a slot with first PRB %0d, %h %h expected from its seed %h",
+                   gold_x1, gold_x2, symbol_index, slot_first[slot_head], expected_x1, expected_x2,
+                   slot_seed[slot_head][symbol_index]);
+          end
+          symbol_index++;
+          if (symbol_index == slot_symbols[slot_head]) begin
+            symbol_index = 0;
+            slot_head = (slot_head + 1) % MAX_SLOTS;
+            slot_count--;
+          end
+        end
+      end
+
+      if (dm_valid && dm_cfg) begin
+        gold_beat = gold_in_packet ? gold_beat + 1 : 0;
+        if (!gold_in_packet) begin
+          gold_slot = dm_data[3:0] == 4'd1;
+        end
+        if (gold_slot && gold_beat == 0) begin
+          candidate_first = int'(dm_data[12:4]);
+          candidate_symbols = int'(dm_data[24:22]);
+          candidate_seed[0] = dm_data[94:64];
+          candidate_seed[1] = dm_data[126:96];
+        end
+        if (gold_slot && gold_beat == 1) begin
+          candidate_seed[2] = dm_data[30:0];
+          candidate_seed[3] = dm_data[62:32];
+        end
+        gold_in_packet = !dm_last;
+      end
+    end
+  end
+
+endmodule
+
+// no SRAM port is enabled while scan_en is high
+module taberg_ce_sram_probe (
+  input  logic  clk,
+  input  logic  enable,
+  input  logic  write
+);
+
+  always @(posedge clk) begin
+    if (taberg_ce_tb.scan_en === 1'b1 && (enable !== 1'b0 || write !== 1'b0)) begin
+      $error("SRAM enable %b, write enable %b while scan_en is high", enable, write);
+    end
+  end
+
+endmodule
+
+bind taberg_ce taberg_ce_probes u_probes (
+  .clk             (clk_core),
+  .dm_valid        (dm_valid),
+  .dm_data         (dm_data),
+  .dm_cfg          (dm_cfg),
+  .dm_last         (dm_last),
+  .dm_credit       (dm_credit),
+  .dm_slot_credit  (dm_slot_credit),
+  .dm_credit_clear (dm_credit_clear),
+  .eq_tvalid       (eq_tvalid),
+  .rst             (rst),
+  .in_valid_q      (in_valid_q),
+  .ingress_busy    (ingress_busy),
+  .covsynth_busy   (covsynth_busy),
+  .solver_busy     (solver_busy),
+  .filter_busy     (filter_busy),
+  .egress_busy     (egress_busy),
+  .root_enable     (u_clock_ctrl.enable_q),
+  .slot_owed       (u_ingress.slot_owed),
+  .slot_loaded     (slot_loaded),
+  .slot_accept     (u_ingress.slot_accept),
+  .symbol_first    (u_ingress.pilot_ok & u_ingress.symbol_start),
+  .gold_x1         (u_ingress.gold_x1),
+  .gold_x2         (u_ingress.gold_x2)
+);
+
+bind fakeram_256x64 taberg_ce_sram_probe u_scan_probe (
+  .clk    (clk),
+  .enable (ce_in),
+  .write  (we_in)
+);
+
+bind fakeregfile_128x64 taberg_ce_sram_probe u_scan_probe (
+  .clk    (wclk),
+  .enable (ren_in),
+  .write  (wen_in)
+);
