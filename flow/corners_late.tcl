@@ -1,7 +1,8 @@
 source flow/corners.tcl
 
-# repair after the tree may also swap to SLVT, since the MAC lanes' 49-level
-# paths missed by 47 ps after the tree with LVT alone (run route-2)
+# repair from placement on may also swap to SLVT, since the MAC lanes'
+# 49-level paths missed by 47 ps after the tree with LVT alone and lost
+# 7 ps more from global to detailed route (run route-2)
 foreach vt $::env(REPAIR_VT) {
   set flavor [dict get {SLVT SL RVT R LVT L} $vt]
   if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$flavor] eq "NULL"} {

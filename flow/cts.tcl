@@ -1,6 +1,6 @@
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/place.odb
-source flow/corners.tcl
+source flow/corners_late.tcl
 source $platform/setRC.tcl
 read_sdc flow/constraints/func.sdc
 set_dont_use [get_lib_cells $dont_use]
@@ -10,6 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # resistance of the M5 that the router gives the trunks
 set_wire_rc -clock -layer M5
 set_max_transition 60 -clock_path [get_clocks clk_core]
+set_max_fanout 32 [current_design]
 
 # root clock gate and its enable register at the centre of the compute
 # region, between the staging and reorder SRAM columns
@@ -104,6 +105,54 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 -dont_use_dummy_load \
   -apply_ndr none -repair_clock_nets
+
+# a leaf buffer goes to the centre of its registers when the tree builder
+# left it more than 8 um away; leaves 11 to 67 um from their registers gave
+# up to 107.5 ps of clock-pin slew at typical against 60 (runs route-2 and
+# signoff-1), and moving them after routing left hold repair on stale
+# parasitics. Nets that also drive buffers keep their driver.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$master isBlock]} {
+      incr branches
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      incr branches
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || $branches || [llength $sinks] < 2} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
+  if {$distance <= 8} continue
+  lassign [$inst getLocation] left bottom
+  $inst setLocation [expr {int($left + $centre_x - $x)}] [expr {int($bottom + $centre_y - $y)}]
+  incr moved
+  puts [format "%s moved %.1f um to the centre of its %d registers" [$inst getName] $distance [llength $sinks]]
+}
+puts "leaf buffers moved: $moved"
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
 
 # each detached SRAM pin gets a buffer of its own beside it, driven from
 # the net above the register leaf whose driver lies nearest, so that it is
@@ -223,8 +272,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # repair
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+# margins: route-2 lost 7.2 ps of setup and 11.6 ps of hold from global
+# to detailed route, and global routing costs setup again, so repair aims
+# 20 ps of setup and 15 ps of hold above zero here. Hold repair may put its
+# buffer on the SI branch of a QN that also feeds a setup-critical path.
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 global_connect

@@ -18,64 +18,42 @@ set hold [worst_slack -corner fast -min]
 puts [format "before the patch: setup %.1f ps, hold %.1f ps" $setup $hold]
 set patched 0
 
-# leaf clock buffers that the tree builder left far from their registers,
-# up to 67 um away on some gated branches, gave up to 93 ps of clock-pin
-# slew at typical against 60 (run route-2); each buffer over 8 um from
-# its registers' centre with a pin over 50 ps at slow moves to that centre,
-# since a wire-bound slew reads about the same at slow and typical
+# the clock tree is final from its own stage: the ECO sizes and buffers
+# data paths only, so that its hold repair reads the clock as extracted
 set block [ord::get_db_block]
-set clock_moves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set worst 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set centre_x [expr {$sum_x / [llength $sinks]}]
-  set centre_y [expr {$sum_y / [llength $sinks]}]
-  lassign [$driver getAvgXY] found x y
-  set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
-  if {$worst > 50 && $distance > 8} {
-    lappend clock_moves [list [$driver getInst] $centre_x $centre_y]
-    puts [format "%s: %.1f ps at slow, driver %.1f um from its registers' centre" [$net getName] $worst $distance]
-  }
-}
+set_max_fanout 32 [current_design]
 
-if {$setup < 0 || $hold < 0 || [llength $clock_moves]} {
+if {$setup < 0 || $hold < 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   remove_fillers
-  foreach move $clock_moves {
-    lassign $move inst x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
   global_route -start_incremental
   # rebuffering and cloning need global routes, which a routed database
   # read afresh lacks (RSZ-0074), so setup is repaired by sizing and
   # threshold swaps alone
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+  # clock cells stay where the tree stage left them while new cells are
+  # legalized
+  set clock_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend clock_cells $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+  }
 
   # nets on new, resized or moved cells lose their wires and are routed again
   set touched {}
@@ -155,5 +133,5 @@ if {$patched} {
   close $handle
 }
 report_stage_summary $flow_dir/reports/eco_summary.txt [list \
-  [expr {$patched ? "patched: [llength $clock_moves] clock buffers moved, repair_timing and an incremental route" : "patched: nothing, as no path failed"}] \
+  [expr {$patched ? "patched: repair_timing and a new detailed route" : "patched: nothing, as no path failed"}] \
   "router violations: $markers"]

@@ -9,7 +9,7 @@ FLOW_THREADS ?= 6
 # synthesis
 CLOCK_PERIOD_PS ?= 1176
 FLOW_VT ?= LVT
-# threshold flavours that repair may use after the clock tree
+# threshold flavours that repair may use from placement on
 REPAIR_VT ?= SLVT
 
 # floorplan; CORE_SIZE ("width height" in um) fixes the outline at RTL freeze
@@ -63,10 +63,10 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/corners.tcl flow/scan
 PDN_INPUTS = $(STAMPS)/floorplan flow/pdn.tcl
 GPLACE_INPUTS = $(STAMPS)/pdn flow/gplace.tcl flow/corners.tcl flow/pins.tcl flow/scan_stitch.tcl \
   flow/constraints/func.sdc
-PLACE_INPUTS = $(STAMPS)/gplace flow/place.tcl flow/corners.tcl flow/report_paths.tcl flow/picture.tcl \
+PLACE_INPUTS = $(STAMPS)/gplace flow/place.tcl flow/corners.tcl flow/corners_late.tcl flow/report_paths.tcl flow/picture.tcl \
   flow/constraints/func.sdc
 
-CTS_INPUTS = $(STAMPS)/place flow/cts.tcl flow/corners.tcl flow/report_stage.tcl flow/report_paths.tcl \
+CTS_INPUTS = $(STAMPS)/place flow/cts.tcl flow/corners.tcl flow/corners_late.tcl flow/report_stage.tcl flow/report_paths.tcl \
   flow/constraints/func.sdc
 GROUTE_INPUTS = $(STAMPS)/cts flow/groute.tcl flow/corners.tcl flow/corners_late.tcl flow/report_stage.tcl flow/report_paths.tcl \
   flow/constraints/func.sdc
@@ -102,7 +102,7 @@ gplace: pdn
 	$(call flow_stage,gplace,$(GPLACE_INPUTS),$(GPLACE_SETTINGS),$(FLOW_DIR)/gplace.odb,$(FLOW_ENV) $(OPENROAD) flow/gplace.tcl)
 
 place: gplace
-	$(call flow_stage,place,$(PLACE_INPUTS),,$(FLOW_DIR)/place.odb,$(FLOW_ENV) $(OPENROAD) flow/place.tcl && $(PICTURE_COMMAND))
+	$(call flow_stage,place,$(PLACE_INPUTS),$(REPAIR_VT),$(FLOW_DIR)/place.odb,$(FLOW_ENV) $(OPENROAD) flow/place.tcl && $(PICTURE_COMMAND))
 
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),,$(FLOW_DIR)/cts.odb,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl)

@@ -5,6 +5,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_dont_use [get_lib_cells $dont_use]
+set_max_fanout 32 [current_design]
 
 # routing resources
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -17,7 +18,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 file mkdir $flow_dir/reports
@@ -32,12 +33,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-# the tree stage's hold repair stopped at 1,221 buffers with -46 ps left on
-# QN to SI paths, because it refuses a buffer on a driver whose functional
-# fanout misses setup; the buffer goes on the SI branch alone
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_design -slew_margin 20 -cap_margin 20
+# route-2 lost 7.2 ps of setup and 11.6 ps of hold from here to the
+# extracted detailed route, so both repairs aim 15 ps above zero
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/groute_congestion_repair.rpt
 check_placement -verbose

@@ -1,11 +1,16 @@
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/gplace.odb
-source flow/corners.tcl
+source flow/corners_late.tcl
 source $platform/setRC.tcl
 read_sdc flow/constraints/func.sdc
 set_dont_use [get_lib_cells $dont_use]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
+
+# fanout and slew limits of the flow's own, for every stage that buffers or
+# sizes: a repair buffer of route-2 drove 87 pins of a lane's res_solver
+# select at 377 ps against the Liberty's 320
+set_max_fanout 32 [current_design]
 
 # port buffers; scan_en is under case analysis, which buffer_ports skips
 buffer_ports -inputs -outputs
@@ -17,12 +22,12 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_b
 # are timed at the shift period in the shift mode
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement -verbose
 global_connect
