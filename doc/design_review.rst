@@ -164,3 +164,70 @@ Second round
      - One set of time weights. The solver writes the next set only after
        the filter has copied the current one into the header.
      - bench runs rank (header checked at 4 DMRS symbols) and config
+
+Third round
+-----------
+
+The interface as changed after the second round was read again against the
+requirements, with the specification, interface and RTL as built. Each
+case below was then run as a directed test on the design as it stood, and
+fixed where it failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A slot packet that passes the credit check but is discarded for its
+       length or fields returns no slot credit, so two such packets leave
+       the demapper without slot credits while both banks are free.
+     - serious
+     - The discard of a packet that holds a credit pulses dm_slot_credit.
+       A packet sent without a credit still returns nothing. Failed on the
+       frozen RTL, fixed in the RTL.
+     - bench runs directed and errors; the bench asserts in every run that
+       the demapper's slot credits, the credits owed and the loaded banks
+       add up to two
+   * - T2
+     - The interface said that the demapper cannot stall a packet or a
+       DMRS symbol, which a 3,276-beat symbol against 192 credits makes
+       impossible.
+     - moderate
+     - A beat is sent only while a credit is held, and a pause is allowed
+       between any two beats of every packet and symbol. The RTL already
+       handled pauses, so the text alone was wrong.
+     - the bench's demapper checks the rule in every run, among them
+       workload and the full 257-beat kernel load of directed
+   * - T3
+     - A reset at beat 100 of a kernel packet leaves a table of mixed old
+       and new words, and a slot whose class straddles them reads both.
+     - serious
+     - A demapper that abandons a kernel packet sends the whole table
+       again before its next slot packet (interface rule). No RTL change.
+     - bench run directed (reset after 100 kernel beats, table sent again,
+       a straddling class checked against the model)
+   * - T4
+     - When slot B's packet is split by slot A's last symbol, B's first
+       pilots are descrambled from A's Gold start state.
+     - serious
+     - Each bank keeps its own start state, jumped from its own slot
+       packet. Failed on the frozen RTL, fixed in the RTL.
+     - bench run directed (that order, different seeds); the bench asserts
+       in every run that the start state at each symbol's first pilot is
+       the symbol's seed jumped by 1600 + 12 times its first PRB
+   * - T5
+     - In scan shift the kernel SRAM's gate is open and its enables come
+       from scan flops, so shifting writes random words into the table.
+     - serious
+     - Every SRAM wrapper holds chip and write enable off while scan_en is
+       high. Functional edges after shift, before the reset acts, and the
+       capture cycles of a scan test still run on shifted state, so the
+       table must be sent again after a scan test.
+     - gate-level scan check (make scan-shift), which fails on the netlist
+       from before the fix (228 of 256 words changed); the bench asserts
+       in every run that no SRAM is enabled while scan_en is high
