@@ -300,7 +300,10 @@ used, and lags 12 to 15 are stored but not read.
 A kernel packet longer than 257 beats goes on writing and wraps, and is
 not counted as an error. The kernel table is neither cleared by reset nor
 changed by scan shift, so a kernel packet must precede the first slot
-packet after power-up, and the table needs no reload after scan shift. A
+packet after power-up. The functional edges that follow a shift, before
+the reset takes hold, and the capture cycles of a scan test run on
+shifted state and can write the table, so the table must also be sent
+again after a scan test. A
 kernel packet that was abandoned at ``dm_credit_clear`` must be sent again
 in full (see Reset and credit clear). A kernel packet affects only slot
 packets that begin after its last beat.
