@@ -52,8 +52,9 @@ puts "root gate at [$gate getLocation], enable register at [$enable getLocation]
 
 # an SRAM behind a clock gate of its own: the gate goes next to the SRAM's
 # clock pins and is sized up, since an ICGx1 across the floorplan gave
-# 235 ps of slew at the kernel SRAM's clock pin (run route-1)
-set icg_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+# 235 ps of slew at the kernel SRAM's clock pin (run route-1) and an ICGx3
+# beside it still 81 ps at slow
+set icg_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set output [$inst findITerm GCLK]
@@ -80,7 +81,7 @@ foreach inst [$block getInsts] {
   $inst swapMaster $icg_master
   $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
   $inst setPlacementStatus PLACED
-  puts "[$inst getName] as ICGx3 beside the clock pins of [llength $pins] SRAMs"
+  puts "[$inst getName] as ICGx5 beside the clock pins of [llength $pins] SRAMs"
 }
 detailed_placement
 
@@ -150,6 +151,50 @@ foreach net [$block getNets] {
   puts [format "%s moved %.1f um to the centre of its %d registers" [$inst getName] $distance [llength $sinks]]
 }
 puts "leaf buffers moved: $moved"
+
+# a register that hangs on a branch net far from its driver gets a leaf
+# buffer of its own beside it (clock gates stay, since a buffer there
+# would delay their whole branch): u_covsynth.narrow_valid_reg sat 29 um from
+# the BUFx12f of a branch net, 107.5 ps of clock-pin slew at typical in
+# signoff-1
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      incr branches
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || !$branches || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm $registers {
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+    if {$distance <= 15} continue
+    incr split
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_far_$split]
+    set leaf [odb::dbNet_create $block clk_far_$split]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s, %.1f um from %s, on clkbuf_far_%d" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      $distance [[$driver getInst] getName] $split]
+  }
+}
+puts "registers given a leaf buffer of their own: $split"
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
