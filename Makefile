@@ -46,9 +46,12 @@ reset-x-fault: build/reset_x/sim
 signoff-function:
 	signoff run signoff/taberg_ce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-signoff-early: ci-place
-	signoff run signoff/taberg_ce.toml --early $(CI_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
+SIGNOFF_EARLY_DIR ?= build/signoff/early
 
+signoff-early: gplace
+	signoff run signoff/taberg_ce.toml --early $(CI_PLACED_ODB) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_EARLY_DIR)
+
+# the parts share nothing but the placed database, so CI runs them with make -j
 ci: test signoff-function ci-place ci-check signoff-early
 
 # the project's own checks on the final database

@@ -4,17 +4,18 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_ODB ?= build/flow/place.odb
-CHECKS_SYNTH_UNITS ?= build/flow/reports/synth_units.tsv
+CHECKS_NETLIST ?= build/flow/synth.v
+CHECKS_FLOORPLAN_ODB ?= build/flow/floorplan.odb
 CHECKS_JOBS ?= 2
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_JOBS)
 
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
 SHARES_DIR := build/shares
 SCAN_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 SCAN_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: scan-shift scan-shift-fault shares shares-fault checks-database
+.PHONY: scan-shift scan-shift-fault shares shares-fault checks-database units-picture
 
 # the netlist is written again when the database or its path changes
 checks-database:
@@ -57,7 +58,9 @@ scan-shift: $(SCAN_DIR)/obj/scan_shift_tb $(SCAN_DIR)/chains.tsv
 	$(SCAN_DIR)/obj/scan_shift_tb +stimulus=$(SCAN_DIR)/stimulus.hex +response=$(SCAN_DIR)/response.txt \
 	  +cycles=$$(cat $(SCAN_DIR)/cycles.txt) > $(SCAN_DIR)/run.log 2>&1 || { tail -20 $(SCAN_DIR)/run.log; exit 1; }
 	python3 tests/scan/scan_chains.py check $(SCAN_DIR) $(SCAN_DIR)/response.txt | tee $(SCAN_DIR)/check.log
+	@grep '^kernel table' $(SCAN_DIR)/run.log
 	@grep -qx '[0-9]* passed, 0 failed' $(SCAN_DIR)/check.log
+	@grep -qx 'scan kernel: pass' $(SCAN_DIR)/run.log
 
 # chain 3 loses a flop in a copy of the netlist; the shift must then fail
 # against the chains traced in the intact one
@@ -72,27 +75,39 @@ scan-shift-fault: $(SCAN_DIR)/fault/obj/scan_shift_tb $(SCAN_DIR)/chains.tsv
 	@grep '^FAIL' $(SCAN_DIR)/fault/check.log; tail -1 $(SCAN_DIR)/fault/check.log
 	@grep -q '^FAIL  chain 3:' $(SCAN_DIR)/fault/check.log && echo "scan shift fault run: failed as it must"
 
+SHARES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT)"
+
 shares:
 	@mkdir -p $(SHARES_DIR)
-	SHARES_ODB=$(CHECKS_ODB) SHARES_SYNTH_UNITS=$(CHECKS_SYNTH_UNITS) $(CHECKS_OPENROAD) tests/shares/shares.tcl \
-	  | tee $(SHARES_DIR)/shares.log; exit $${PIPESTATUS[0]}
+	$(SHARES_ENV) SHARES_ODB=$(CHECKS_ODB) SHARES_NETLIST=$(CHECKS_NETLIST) SHARES_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) \
+	  $(CHECKS_OPENROAD) tests/shares/shares.tcl | tee $(SHARES_DIR)/shares.log; exit $${PIPESTATUS[0]}
 
-# every check fails on a doctored database and synthesis report, and the
-# run fails on a missing database and on a report without its total
+# every check fails on a doctored database and a netlist with one SRAM too
+# many, and the run fails on a missing database and a missing netlist
 shares-fault:
 	@mkdir -p $(SHARES_DIR)
 	SHARES_ODB=$(CHECKS_ODB) SHARES_DOCTORED_ODB=$(SHARES_DIR)/doctored.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(CHECKS_OPENROAD) tests/shares/doctor.tcl > $(SHARES_DIR)/doctor.log 2>&1 || { tail -20 $(SHARES_DIR)/doctor.log; exit 1; }
-	awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "total" { $$7 = sprintf("%.1f", $$7 * 1.1) } { print }' \
-	  $(CHECKS_SYNTH_UNITS) > $(SHARES_DIR)/synth_units_large.tsv
-	grep -v '^total' $(CHECKS_SYNTH_UNITS) > $(SHARES_DIR)/synth_units_no_total.tsv
-	! SHARES_ODB=$(SHARES_DIR)/doctored.odb SHARES_SYNTH_UNITS=$(SHARES_DIR)/synth_units_large.tsv \
-	  $(CHECKS_OPENROAD) tests/shares/shares.tcl > $(SHARES_DIR)/fault.log
-	! SHARES_ODB=$(SHARES_DIR)/missing.odb SHARES_SYNTH_UNITS=$(CHECKS_SYNTH_UNITS) \
-	  $(CHECKS_OPENROAD) tests/shares/shares.tcl >> $(SHARES_DIR)/fault.log
-	! SHARES_ODB=$(CHECKS_ODB) SHARES_SYNTH_UNITS=$(SHARES_DIR)/synth_units_no_total.tsv \
-	  $(CHECKS_OPENROAD) tests/shares/shares.tcl >> $(SHARES_DIR)/fault.log
+	sed '$$s/^endmodule$$/  fakeram_256x64 extra_ram ();\nendmodule/' $(CHECKS_NETLIST) > $(SHARES_DIR)/netlist_large.v
+	! $(SHARES_ENV) SHARES_ODB=$(SHARES_DIR)/doctored.odb SHARES_NETLIST=$(SHARES_DIR)/netlist_large.v \
+	  SHARES_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) $(CHECKS_OPENROAD) tests/shares/shares.tcl > $(SHARES_DIR)/fault.log
+	! $(SHARES_ENV) SHARES_ODB=$(SHARES_DIR)/missing.odb SHARES_NETLIST=$(CHECKS_NETLIST) \
+	  SHARES_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) $(CHECKS_OPENROAD) tests/shares/shares.tcl >> $(SHARES_DIR)/fault.log
+	! $(SHARES_ENV) SHARES_ODB=$(CHECKS_ODB) SHARES_NETLIST=$(SHARES_DIR)/missing.v \
+	  SHARES_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) $(CHECKS_OPENROAD) tests/shares/shares.tcl >> $(SHARES_DIR)/fault.log
 	@grep '^FAIL' $(SHARES_DIR)/fault.log
 	@test $$(grep -c -e '^FAIL  SLVT share' -e '^FAIL  gated flops' -e '^FAIL  starting utilization' \
-	  -e '^FAIL  database' -e '^FAIL  no synthesized area' $(SHARES_DIR)/fault.log) -eq 5 \
+	  -e '^FAIL  database' -e '^FAIL  netlist' $(SHARES_DIR)/fault.log) -eq 5 \
 	  && echo "shares fault runs: every check failed as it must"
+
+# layout picture with the standard cells coloured by unit, the grid and the
+# routing left out
+UNITS_ODB ?= build/flow/eco.odb
+UNITS_DIR ?= build/units
+
+units-picture:
+	@mkdir -p $(UNITS_DIR)
+	UNITS_ODB=$(UNITS_ODB) UNITS_TABLE=$(UNITS_DIR)/cells.tsv $(CHECKS_OPENROAD) flow/picture_units.tcl \
+	  > $(UNITS_DIR)/units.log 2>&1 || { tail -20 $(UNITS_DIR)/units.log; exit 1; }
+	klayout -zz -rd table=$(UNITS_DIR)/cells.tsv -rd picture=$(UNITS_DIR)/units.png -rd width=800 \
+	  -r flow/picture_units.py

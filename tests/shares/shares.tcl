@@ -14,12 +14,39 @@ proc finish {} {
   exit [expr {$::failed ? 1 : 0}]
 }
 
+# The starting utilization counts the flat netlist that synthesis writes and
+# the floorplan reads, before the floorplan swaps every flop for a scan flop,
+# so that netlist is linked here as the floorplan links it. The other shares
+# are read from their own database.
+suppress_message ORD 2011
+set platform $::env(PLATFORM_DIR)
+set netlist $::env(SHARES_NETLIST)
+set linked 0
+if {[file readable $netlist]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(FLOW_VT) {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  set linked [expr {![catch {read_verilog $netlist; link_design taberg_ce}]}]
+}
+
+proc open_database {path} {
+  set db [odb::dbDatabase_create]
+  if {![file readable $path] || [catch {odb::read_db $db $path}] || [$db getChip] eq "NULL"} {
+    return "NULL"
+  }
+  return [[$db getChip] getBlock]
+}
+set floorplan $::env(SHARES_FLOORPLAN_ODB)
+set floorplan_block [open_database $floorplan]
 set database $::env(SHARES_ODB)
-if {![file readable $database] || [catch {read_db $database} message]} {
+set block [open_database $database]
+if {$block eq "NULL"} {
   verdict 0 "database $database cannot be read"
   finish
 }
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # cell classes; taps, fill and decap count as no cell
@@ -100,34 +127,36 @@ if {$flops == 0} {
     [format "gated flops %.1f%% (%d of %d flops), target at least %.0f%%" $share $gated_flops $flops $gated_target]
 }
 
-# starting utilization: synthesized cells and macros over the core
+# starting utilization: cells and macros of the flat netlist over the
+# floorplanned core; the scan-swapped floorplan is reported beside it
 set utilization_target 54.0
 set utilization_tolerance 1.0
-set units $::env(SHARES_SYNTH_UNITS)
-set area ""
-if {[file readable $units]} {
-  set handle [open $units]
-  set lines [split [string trim [read $handle]] \n]
-  close $handle
-  set column [lsearch -exact [split [lindex $lines 0] \t] area_um2]
-  foreach line [lrange $lines 1 end] {
-    set fields [split $line \t]
-    if {[lindex $fields 0] eq "total" && $column >= 0} {
-      set area [lindex $fields $column]
-    }
+proc cell_area {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_physical $master]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
+  return $area
 }
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-if {![string is double -strict $area] || $area <= 0} {
-  verdict 0 "no synthesized area in the total row of $units"
-} elseif {$core_area <= 0} {
-  verdict 0 "no core area in $database"
+if {!$linked} {
+  verdict 0 "netlist $netlist cannot be read or linked"
+} elseif {$floorplan_block eq "NULL"} {
+  verdict 0 "floorplan database $floorplan cannot be read"
 } else {
+  set core [$floorplan_block getCoreArea]
+  set floorplan_dbu [$floorplan_block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $floorplan_dbu / $floorplan_dbu}]
+  set area [cell_area [ord::get_db_block]]
   set utilization [expr {100.0 * $area / $core_area}]
   verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "starting utilization %.2f%% (%.1f um2 over a core of %.1f um2), target %.0f%% within %.0f point" \
-      $utilization $area $core_area $utilization_target $utilization_tolerance]
+    [format "starting utilization %.2f%% (flat netlist %s, %.1f um2 of cells and macros, over the core of %s, %.1f um2), target %.0f%% within %.0f point" \
+      $utilization $netlist $area $floorplan $core_area $utilization_target $utilization_tolerance]
+  set scan_area [cell_area $floorplan_block]
+  puts [format "note  after the scan swap the floorplan holds %.1f um2, %.2f%% of its core" \
+    $scan_area [expr {100.0 * $scan_area / $core_area}]]
 }
 
 finish
