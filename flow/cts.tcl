@@ -152,11 +152,12 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers moved: $moved"
 
-# a register that hangs on a branch net far from its driver gets a leaf
-# buffer of its own beside it (clock gates stay, since a buffer there
-# would delay their whole branch): u_covsynth.narrow_valid_reg sat 29 um from
-# the BUFx12f of a branch net, 107.5 ps of clock-pin slew at typical in
-# signoff-1
+# a register more than 25 um from its clock driver, even after the move,
+# gets a leaf buffer of its own beside it (clock gates stay, since a buffer
+# there would delay their whole branch): u_covsynth.narrow_valid_reg sat
+# 29 um from the BUFx12f of a branch net, 107.5 ps of clock-pin slew at
+# typical in signoff-1, and a leaf of the always-on tree had two of its
+# five registers 85 um from its driver, 71.9 ps at slow
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -173,13 +174,13 @@ foreach net [$block getNets] {
       lappend registers $iterm
     }
   }
-  if {$driver eq "" || !$branches || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm $registers {
     if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
-    if {$distance <= 15} continue
+    if {$distance <= 25} continue
     incr split
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_far_$split]
     set leaf [odb::dbNet_create $block clk_far_$split]
