@@ -320,10 +320,14 @@ set_false_path -setup -from [get_ports scan_en]
 # repair
 # margins: route-2 lost 7.2 ps of setup and 11.6 ps of hold from global
 # to detailed route, and global routing costs setup again, so repair aims
-# 20 ps of setup and 15 ps of hold above zero here. Hold repair may put its
-# buffer on the SI branch of a QN that also feeds a setup-critical path.
+# 20 ps of setup and 15 ps of hold above zero here. Hold repair may break
+# setup only for a real miss, such as the SI branch of a QN that also feeds
+# a setup-critical path: with the margin as well, it put six hold buffers
+# on the eq_tready trunk and left -86.7 ps of setup there.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 0 -allow_setup_violations
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement -verbose
 global_connect

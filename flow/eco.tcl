@@ -35,7 +35,8 @@ if {$setup < 0 || $hold < 0} {
   # read afresh lacks (RSZ-0074), so setup is repaired by sizing and
   # threshold swaps alone
   repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning
-  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 0 -allow_setup_violations
 
   # clock cells stay where the tree stage left them while new cells are
   # legalized

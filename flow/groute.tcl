@@ -35,9 +35,12 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 # route-2 lost 7.2 ps of setup and 11.6 ps of hold from here to the
-# extracted detailed route, so both repairs aim 15 ps above zero
+# extracted detailed route, so both repairs aim 15 ps above zero; hold
+# repair breaks setup only for a real miss, as in the tree stage
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 0 -allow_setup_violations
+repair_timing -setup -setup_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/groute_congestion_repair.rpt
 check_placement -verbose
