@@ -1,56 +1,237 @@
 Integration notes
 =================
 
-Taberg-CE is one flat block with one clock and one reset. Two instances
-serve the modem, one per component carrier, and they share nothing. The
-port protocol is in the interface document, and this note gives what the
-chip level must provide around it.
+Taberg-CE is one flat hard block with one clock and one reset. The modem
+carries two instances, one per component carrier, and they share nothing.
+The port protocol is given in the Taberg-CE interface, and this note gives
+what the chip level must provide around the block. Figures marked route-2
+or signoff-1 were measured on the routed database of that run and are
+replaced by those of the final run before release.
 
-Connections
------------
+Outline and pins
+----------------
+
+The block is a rectangle of 235.872 x 149.040 um (35,154 um2), with a core
+of 231.552 x 144.720 um placed 2.16 um inside it. Every signal pin is on
+M4 at the west or east edge, except the clock on M5 at the north edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Requirement
+   * - Pins
+     - Edge
+     - Layer
+     - Position (y, or x on the north edge)
    * - clk_core
-     - 850 MHz in the functional mode, 100 MHz in scan shift; the pin sits
-       at the middle of the north edge
+     - north
+     - M5
+     - x = 117.948 um, the middle of the edge
+   * - dm_valid, dm_data[127:0], dm_cfg, dm_last
+     - west
+     - M4
+     - 71.58 to 84.35 um
+   * - dm_credit, dm_slot_credit, dm_credit_clear
+     - west
+     - M4
+     - 74.56 to 84.25 um, among the dm_data pins
+   * - rst_n, scan_en
+     - west
+     - M4
+     - 84.44 and 84.54 um
+   * - scan_in[7:0]
+     - west
+     - M4
+     - 11.20 to 137.82 um, one per chain band
+   * - eq_tvalid, eq_tdata[127:0], eq_tlast, eq_tuser[7:0], eq_tready
+     - east
+     - M4
+     - 64.19 to 77.44 um
+   * - scan_out[7:0]
+     - east
+     - M4
+     - 11.20 to 137.82 um, at the same heights as scan_in
+
+The abstract blocks M1 to M9 over the whole outline, with a cut-out of one
+track pitch around each pin on its own layer. No chip-level wire may pass
+over the block on any layer, because the block's timing includes no
+coupling to such a wire.
+
+Supplies
+--------
+
+VDD and VSS are the straps of the block's mesh on M8 and M9, 1.6 um wide
+and repeated every 21.6 um for each rail. They are the block's supply pins
+and carry no signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M8 straps (horizontal, y of lower edge)
+     - M9 straps (vertical, x of left edge)
+   * - VDD
+     - 6.96 + 21.6 k um, k = 0 to 6
+     - 6.96 + 21.6 k um, k = 0 to 10
+   * - VSS
+     - 3.36 + 21.6 k um, k = 0 to 6
+     - 3.36 + 21.6 k um, k = 0 to 10
+
+The M8 straps run from x = 2.16 to 233.712 um and the M9 straps from
+y = 2.151 to 146.889 um. The chip grid must meet the block's straps on the
+same layers at exactly these positions, so its own M8 and M9 pitch must be
+21.6 um, or a divisor of it, with the rails in the same order.
+
+Placement of the two instances
+------------------------------
+
+Each instance must be placed with its west edge facing the demapper of its
+carrier and its east edge facing the equalizer of that carrier, because the
+port budgets below assume those neighbours. Only R0 and MX keep the sides.
+MX moves the clock pin to the south edge and mirrors the strap positions
+about the block's horizontal centre line, so that the VDD straps then lie
+at 140.48 - 21.6 k um and the chip grid must follow. MY, R90 and R180 are
+not allowed.
+
+The two instances may abut, since neither has signals or halos outside its
+outline, but the straps of both must then continue the same chip grid. Each
+instance has its own clk_core and rst_n. The clocks of the two carriers
+need not be balanced against each other, because no path crosses between
+the instances.
+
+Clock
+-----
+
+clk_core enters at the middle of the north edge and is 850 MHz (1,176 ps)
+in the functional mode and 100 MHz in scan shift. The tree is built inside
+the block. Its insertion delay, taken as the mean clock arrival over every
+register, is given below. The chip's clock must reach the pin at these
+offsets from the demapper's and the equalizer's own registers for the
+port budgets to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay
+     - Port registers from the mean (limit 58.8 ps)
+     - Run
+   * - SS, 0.63 V, 100 C
+     - 488.3 ps
+     - 55.7 ps
+     - route-2
+   * - TT
+     - 364.9 ps
+     - 42.0 ps
+     - route-2
+   * - FF
+     - 295.7 ps
+     - 34.9 ps
+     - route-2
+
+Port budgets
+------------
+
+The port delays count from the mean clock arrival at the port registers.
+The worst slack against each budget, at SS in the functional mode on the
+extracted parasitics of route-2, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Setup slack
+     - Hold slack
+   * - dm_ inputs
+     - 470 ps, driven by a cell as strong as BUFx4
+     - 358.5 ps
+     - 50.7 ps
+   * - dm_ outputs
+     - 470 ps, at most 5 fF
+     - 401.2 ps
+     - 206.7 ps
+   * - eq_tready
+     - 530 ps
+     - 36.1 ps
+     - 31.5 ps
+   * - eq_ outputs
+     - 530 ps, at most 10 fF
+     - 317.9 ps
+     - 75.4 ps
    * - rst_n
-     - asynchronous, at least 3 cycles low; asserted whenever the
-       demapper is reset, since the block cannot see a reset of the
-       demapper alone
-   * - demapper ports (dm\_)
-     - west edge, 470 ps outside the block, driven by a cell as strong as
-       BUFx4 and loaded by at most 5 fF
-   * - equalizer ports (eq\_)
-     - east edge, 530 ps outside the block, loaded by at most 10 fF
-   * - scan
-     - 8 chains, scan_in on the west edge and scan_out on the east edge,
-       one horizontal band each; scan_en is the test enable of every
-       clock gate
-   * - supplies
-     - VDD and VSS on the M8 and M9 straps, which are the block's supply
-       pins; signals use M1 to M7 only
+     - one period, asynchronous
+     - 72.8 ps
+     - none, by design
 
-The kernel table is not cleared by reset, so software must send a kernel
-packet before the first slot packet after power-up.
+Reset
+-----
 
-Budgets
--------
+rst_n is asynchronous, active low, and must be held low for at least 3
+cycles of clk_core. The demapper and the block share a reset at chip
+level, so rst_n must be asserted whenever the demapper is reset, because
+the block cannot see a reset of the demapper alone and the two credit
+counts would disagree. The kernel table is not cleared by reset, so a
+kernel packet must be sent before the first slot packet after power-up.
+The full rule is in the Taberg-CE interface, sections Reset and credit
+clear, and Resets.
 
-Port budgets count from the mean clock arrival at the port registers, and
-the block keeps the dm\_ and eq\_ registers within 5% of the period of
-that mean. After the clock tree the insertion delay at the slow corner is
-about 524 ps, with the port registers within 45 ps of the mean (run
-records give the current figures).
+Scan
+----
+
+The block has 8 scan chains stitched by location, each in one horizontal
+band, with scan_in on the west edge and scan_out on the east edge. Shift
+runs at 100 MHz with scan_en high. scan_en is also the test enable of every
+clock gate, and it must be held low in the functional mode, where the
+block's constraints and models assume it at 0.
+
+Power and supply drop
+---------------------
+
+Power was measured at TT on the routed database over 40,000-cycle windows
+of the bench's slot schedule (run signoff-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Busy
+     - Total
+     - SRAM (estimate)
+     - Standard cells
+   * - idle
+     - 0.03%
+     - 2.211 mW
+     - 0.776 mW
+     - 1.435 mW
+   * - 68 PRB
+     - 16.5%
+     - 6.432 mW
+     - 2.312 mW
+     - 4.120 mW
+   * - 273 PRB (full load)
+     - 65.3%
+     - 19.306 mW
+     - 6.944 mW
+     - 12.362 mW
+
+The sign-off power check reads 27.88 mW for the 273-PRB window, of which
+15.49 mW is SRAM (run signoff-2). It assumes 1.5 mW for each active
+256x64 macro and 1.0 mW for the 128x64 macro, so it stands above the
+figures of the table.
+
+The block's static drop is 1.24% of the supply on VDD and on VSS (run
+signoff-2), measured from the M8 and M9 straps. Drops of the levels add,
+so of a 3% budget for each rail at the cells, the block takes 1.24% (41%
+of the budget) and leaves 1.76% for the chip grid from the bumps to the
+block's straps. Both instances draw their full-load current at the same
+time when both carriers are scheduled.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block to ``build/views/``
-once ``make gds`` has built it, and ``make views-check`` reads them back.
+``make views`` writes the views of the routed block to ``build/views/``,
+and ``make views-check`` reads every one of them back with the tool that
+uses it.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +241,15 @@ once ``make gds`` has built it, and ``make views-check`` reads them back.
    * - taberg_ce.gds
      - the final layout, streamed with KLayout
    * - taberg_ce.lef
-     - abstract with every routing layer blocked over the block
-       (``-bloat_occupied_layers``), since M1 to M7 carry signals and M8
-       and M9 the supply mesh across the whole area
+     - abstract with its pins, supply straps and the blockages described
+       above
    * - taberg_ce.v, taberg_ce_pwr.v
      - final netlist, without and with the physical-only cells and supply
-       pins
-   * - taberg_ce.spef
-     - parasitics extracted from the final layout
+       connections
+   * - taberg_ce_ss.spef, taberg_ce_tt.spef, taberg_ce_ff.spef
+     - parasitics of the final layout. The kit's extraction rules have a
+       single corner, so the three files are one extraction under three
+       names, as sign-off uses it for every corner
    * - taberg_ce_func.sdc, taberg_ce_shift.sdc
      - the constraints of both modes as read on the final database
    * - taberg_ce_ss.lib, taberg_ce_tt.lib, taberg_ce_ff.lib
@@ -76,15 +258,28 @@ once ``make gds`` has built it, and ``make views-check`` reads them back.
 
 The timing models are written from the functional constraints without the
 driving cell on the inputs, because the clock port's driver would
-otherwise be counted into every arc. They contain the block's 5% on-chip
-variation derate and the 10% SRAM derate, so the chip level must not
-derate the block's arcs again. Their setup and hold values count from the
-clock port and include the insertion delay (about 430 to 590 ps at SS).
-``scan_en`` has no arc, because it is held at 0 in the functional mode, and
-``rst_n`` has a setup arc but no hold arc. The written SDC refers its port
-delays to a register clock pin inside the block, so it is meant for use
-with the block's netlist, not with the timing models.
+otherwise be counted into every arc. Their setup and hold values count
+from the clock port and include the insertion delay. scan_en has no arc,
+because it is held at 0 in the functional mode, and rst_n has a setup arc
+but no hold arc. The written SDC refers its port delays to a register clock
+pin inside the block, so it is meant for use with the netlist and SPEF,
+not with the timing models.
 
-Every figure that rests on the SRAM macros is an estimate, because the
-macros have only typical-corner views, and their timing carries a 10%
-derate.
+The writer of the models does not apply the block's 5% on-chip variation
+or the 10% SRAM derate. On route-2, with no derate on either side, every
+setup and hold arc equals flat timing of the block, but with the derates
+the models are optimistic by up to 40 ps on setup and hold at SS. The
+clock-to-output arcs also differ from flat timing by up to 26 ps without
+any derate, for a reason not yet found. ``make views-model-check`` holds every arc against
+flat timing at its own corner within 2 ps and fails on these models.
+Until it passes, the chip level must time the block's ports on the netlist
+with its SPEF and SDC, not on the models.
+
+Estimates
+---------
+
+The SRAM macros have Liberty views at the typical corner only. Their
+timing carries a 10% derate, and every figure that rests on them is an
+estimate: the SRAM power, the total power of each window, the SRAM paths
+of the known risks, and every timing model arc that passes through a
+macro.

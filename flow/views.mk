@@ -5,17 +5,28 @@ VIEWS_GDS ?= $(FLOW_DIR)/6_final.gds
 VIEWS_SPEF ?= $(FLOW_DIR)/eco.spef
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 2
+VIEWS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# With no derate in either, every setup and hold arc of route-2 equalled
+# flat timing to 0.1 ps, so the tolerance covers only the interpolation of
+# the output load tables.
+VIEWS_TOLERANCE_PS ?= 2
 
 VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_REPORTS = $(VIEWS_DIR)/reports
 VIEW = $(VIEWS_DIR)/taberg_ce
-VIEWS_FILES = taberg_ce.gds taberg_ce.lef taberg_ce.v taberg_ce_pwr.v taberg_ce.spef \
-  taberg_ce_func.sdc taberg_ce_shift.sdc taberg_ce_ss.lib taberg_ce_tt.lib taberg_ce_ff.lib
+VIEWS_CORNERS = ss tt ff
+VIEWS_MODES = func shift
+VIEWS_FILES = taberg_ce.gds taberg_ce.lef taberg_ce.v taberg_ce_pwr.v \
+  $(foreach corner,$(VIEWS_CORNERS),taberg_ce_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),taberg_ce_$(mode).sdc) \
+  $(foreach corner,$(VIEWS_CORNERS),taberg_ce_$(corner).lib)
 VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT) $(REPAIR_VT)" VIEWS_ODB=$(VIEWS_ODB) \
-  VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR)
+  VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORTS=$(VIEWS_REPORTS)
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_SESSION = $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/inputs flow/views/corner.tcl
 
-.PHONY: views views-check
+.PHONY: views views-check views-model-check views-model-check-fault views-check-fault views-timing views-risks
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -50,15 +61,20 @@ $(VIEW).gds: $(VIEWS_GDS) $(VIEWS_WORK)/inputs
 $(VIEW).lef $(VIEW).v $(VIEW)_pwr.v &: $(VIEWS_ODB) $(VIEWS_WORK)/inputs flow/views/abstract.tcl
 	$(call views_step,abstract,$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/abstract.tcl)
 
-# Without a SPEF, the SPEF view holds the global-route estimate, which only
-# serves to try the views out before the block is routed.
+# The kit's extraction rules have a single corner, and sign-off times every
+# corner on that one extraction. The three names are hard links to one copy.
+# Without a SPEF, the view holds the global-route estimate, which only serves
+# to try the views out before the block is routed.
 ifeq ($(VIEWS_SPEF),)
-$(VIEW).spef: $(VIEWS_SESSION)
+$(VIEW)_ss.spef: $(VIEWS_SESSION)
 	$(call views_step,spef,$(VIEWS_ENV) VIEWS_CORNER=ss VIEWS_ESTIMATE_SPEF=$@ $(VIEWS_OPENROAD) flow/views/corner.tcl)
 else
-$(VIEW).spef: $(VIEWS_SPEF) $(VIEWS_WORK)/inputs
+$(VIEW)_ss.spef: $(VIEWS_SPEF) $(VIEWS_WORK)/inputs
 	cp $(VIEWS_SPEF) $@
 endif
+
+$(VIEW)_tt.spef $(VIEW)_ff.spef: $(VIEW)_ss.spef
+	ln -f $< $@
 
 $(VIEW)_%.sdc: flow/constraints/%.sdc flow/views/sdc.tcl $(VIEWS_SESSION)
 	$(call views_step,sdc_$*,$(VIEWS_ENV) VIEWS_CORNER=ss VIEWS_MODE=$* $(VIEWS_OPENROAD) flow/views/sdc.tcl)
@@ -71,11 +87,85 @@ $(VIEW)_ff.lib: | $(VIEW)_ss.lib
 
 $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	@{ echo "database $(VIEWS_ODB)"; \
-	  echo "parasitics $(if $(VIEWS_SPEF),$(VIEWS_SPEF),estimated from global routing, no SPEF)"; \
+	  echo "parasitics $(if $(VIEWS_SPEF),$(VIEWS_SPEF) for every corner,estimated from global routing, no SPEF)"; \
 	  cd $(VIEWS_DIR) && for name in $(VIEWS_FILES); do \
 	    echo "$$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -d' ' -f1)"; \
 	  done; } > $@
 	@cat $@
 
+# Every view is read back by the tool that integration uses for it. The
+# physical netlist is linked in a session of its own, since both netlists
+# hold the module taberg_ce, and the two modes' constraints are read in
+# separate sessions, since OpenSTA cannot replace a port delay that has a
+# reference pin.
+VIEWS_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT) $(REPAIR_VT)" VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_FILES="$(VIEWS_FILES) manifest.txt"
+VIEWS_CHECK_STEPS = files gds power func shift
+
 views-check:
-	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_FILES="$(VIEWS_FILES) manifest.txt" sta -no_init -no_splash -exit flow/views/check.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@failed=""; for step in $(VIEWS_CHECK_STEPS); do \
+	  if [ $$step = gds ]; then \
+	    VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_PYTHON) flow/views/check_gds.py > $(VIEWS_WORK)/check_$$step.log 2>&1; \
+	  else \
+	    $(VIEWS_CHECK_ENV) VIEWS_CHECK=$$step $(VIEWS_OPENROAD) flow/views/check.tcl > $(VIEWS_WORK)/check_$$step.log 2>&1; \
+	  fi || failed="$$failed $$step"; \
+	  grep -h '^views-check:' $(VIEWS_WORK)/check_$$step.log || tail -5 $(VIEWS_WORK)/check_$$step.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL in$$failed"; exit 1; fi; \
+	echo "views-check: every view reads back"
+
+# a copy of the views with one of them cut short must fail the check
+views-check-fault:
+	@rm -rf $(VIEWS_DIR)/fault && mkdir -p $(VIEWS_DIR)/fault/work
+	@cd $(VIEWS_DIR) && for name in $(VIEWS_FILES) manifest.txt; do ln -f $$name fault/$$name; done
+	@rm -f $(VIEWS_DIR)/fault/taberg_ce_tt.lib
+	@head -c 100000 $(VIEWS_DIR)/taberg_ce_tt.lib > $(VIEWS_DIR)/fault/taberg_ce_tt.lib
+	! $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_DIR)/fault VIEWS_CHECK_STEPS="files func"
+	@echo "views-check fault run: failed as it must"
+
+# Each model's arcs against flat timing of the block at its own corner, one
+# session a corner.
+VIEWS_MODEL_CHECKS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/model_check_$(corner).txt)
+
+$(VIEWS_DIR)/model_check_%.txt: $(VIEW)_%.lib flow/views/model_check.tcl $(VIEWS_SESSION)
+	$(call views_step,model_check_$*,$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_LIB=$< VIEWS_RESULT=$@.new \
+	  VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) $(VIEWS_OPENROAD) flow/views/model_check.tcl)
+	@mv $@.new $@
+	@tail -1 $@
+
+$(VIEWS_DIR)/model_check_ff.txt: | $(VIEWS_DIR)/model_check_ss.txt
+
+views-model-check: $(VIEWS_MODEL_CHECKS)
+
+# the fast model held against slow flat timing must fail
+views-model-check-fault: $(VIEW)_ff.lib
+	@mkdir -p $(VIEWS_WORK)
+	! $(VIEWS_ENV) VIEWS_CORNER=ss VIEWS_LIB=$(VIEW)_ff.lib VIEWS_RESULT=$(VIEWS_DIR)/model_check_fault.txt \
+	  VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) $(VIEWS_OPENROAD) flow/views/model_check.tcl \
+	  > $(VIEWS_WORK)/model_check_fault.log 2>&1
+	@tail -1 $(VIEWS_DIR)/model_check_fault.txt
+	@grep -q ' FAIL' $(VIEWS_DIR)/model_check_fault.txt && echo "model check fault run: failed as it must"
+
+# Timing reports on the extracted parasitics, one session for each mode and
+# corner. The excerpt collects each session's summary and worst path.
+VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/$(mode)_$(corner).txt))
+
+$(VIEWS_REPORTS)/%.txt: flow/views/timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS_SESSION)
+	$(call views_step,timing_$*,$(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) \
+	  VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_RESULT=$@.new $(VIEWS_OPENROAD) flow/views/timing.tcl)
+	@mv $@.new $@
+
+$(VIEWS_DIR)/timing.txt: $(VIEWS_TIMING) flow/views/excerpt.tcl
+	VIEWS_REPORTS=$(VIEWS_REPORTS) VIEWS_RUNS="$(VIEWS_TIMING)" tclsh flow/views/excerpt.tcl > $@.new
+	@mv $@.new $@
+	@echo "views timing: excerpt in $@, full reports in $(VIEWS_REPORTS)"
+
+views-timing: $(VIEWS_DIR)/timing.txt
+
+$(VIEWS_DIR)/risks.txt: flow/views/risks.tcl flow/constraints/func.sdc $(VIEWS_SESSION)
+	$(call views_step,risks,$(VIEWS_ENV) VIEWS_CORNER=ss VIEWS_RESULT=$@.new $(VIEWS_OPENROAD) flow/views/risks.tcl)
+	@mv $@.new $@
+	@cat $@
+
+views-risks: $(VIEWS_DIR)/risks.txt
