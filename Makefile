@@ -59,7 +59,8 @@ own-checks: reset-x reset-x-fault scan-shift scan-shift-fault shares shares-faul
 
 signoff: finish
 	$(MAKE) own-checks CHECKS_ODB=build/flow/eco.odb
-	$(MAKE) views views-check
+	$(MAKE) views views-check views-check-fault views-model-check views-model-check-fault views-timing views-risks
+	$(MAKE) units-picture UNITS_ODB=build/flow/eco.odb
 	signoff run signoff/taberg_ce.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 clean:
