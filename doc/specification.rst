@@ -503,6 +503,62 @@ Main sizes
      - 60.7 um
      - core height less two macro heights, under a 50% soft blockage
 
+Implementation margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs to margins of its own, set in its repair commands and
+never in the constraints that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - setup margin, placement and clock tree
+     - 20 ps
+     - global routing costs setup again after the tree; on top of the
+       global-route margin
+   * - setup margin, global route
+     - 15 ps
+     - route-2 lost 7.2 ps from global route to the extracted detailed
+       route, about doubled
+   * - setup margin, ECO
+     - 5 ps
+     - the ECO times the extraction that sign-off also reads; sizing and
+       threshold swaps only
+   * - hold margin, clock tree and global route
+     - 15 ps
+     - route-2 lost 11.6 ps of hold from global route (+4.6 ps) to the
+       extracted detailed route (-7.0 ps)
+   * - hold margin, ECO
+     - 10 ps
+     - on the extraction of the routed database; flat timing at chip
+       level read hold 4 to 6 ps worse than the block alone
+   * - hold repair that may break setup
+     - real misses only
+     - a first pass repairs to the margin without harming setup, a second
+       only what still misses, such as QN to SI branches
+   * - leaf buffer to its registers' centre
+     - at most 8 um
+     - leaves 11 to 67 um away gave up to 107.5 ps of clock-pin slew at
+       typical (signoff-1)
+   * - register to its clock driver
+     - at most 25 um, else a leaf buffer of its own
+     - a register 29 um from a branch driver read 107.5 ps (signoff-1)
+   * - clock-pin slew in the flow
+     - 60 ps at SS
+     - the 60 ps limit at TT, with the slow corner as a bound
+   * - fanout of signal nets
+     - at most 32
+     - a repair buffer drove 87 pins at 377 ps against 320 (signoff-1)
+   * - repair slew and capacitance margins
+     - 20%
+     - the same net; repair reads estimated parasitics
+   * - threshold flavours in repair
+     - LVT, and SLVT from placement on
+     - SLVT allowance 35% of cells
+
 RTL freeze
 ~~~~~~~~~~
 
