@@ -257,29 +257,61 @@ uses it.
        loaded
 
 The timing models are written from the functional constraints without the
-driving cell on the inputs, because the clock port's driver would
-otherwise be counted into every arc. Their setup and hold values count
-from the clock port and include the insertion delay. scan_en has no arc,
-because it is held at 0 in the functional mode, and rst_n has a setup arc
-but no hold arc. The written SDC refers its port delays to a register clock
-pin inside the block, so it is meant for use with the netlist and SPEF,
-not with the timing models.
+driving cells, the output loads and the derates. A driving cell on the
+clock port would be counted into every arc, and the writer counts an output
+load of the session into the clock-to-output tables a second time. Their
+setup and hold values count from the clock port and include the insertion
+delay. scan_en has no arc, because it is held at 0 in the functional mode,
+and rst_n has a setup arc to the first register of its synchronizer but no
+hold arc. The written SDC refers its port delays to a register clock pin
+inside the block, so it is meant for use with the netlist and SPEF, not
+with the timing models.
 
-The writer of the models does not apply the block's 5% on-chip variation
-or the 10% SRAM derate. On route-2, with no derate on either side, every
-setup and hold arc equals flat timing of the block, but with the derates
-the models are optimistic by up to 40 ps on setup and hold at SS. The
-clock-to-output arcs also differ from flat timing by up to 26 ps without
-any derate, for a reason not yet found. ``make views-model-check`` holds every arc against
-flat timing at its own corner within 2 ps and fails on these models.
-Until it passes, the chip level must time the block's ports on the netlist
-with its SPEF and SDC, not on the models.
+The models carry no on-chip variation. The chip level must derate their
+arcs as it derates its own cells, and the block's sign-off applies 5% late
+and early. No port path of the block starts or ends at an SRAM macro, so
+the 10% derate of the SRAM views is not part of any model arc.
+
+``make views-model-check`` holds every arc of each model against flat
+timing of the block at the same corner, from the same constraints without
+driving cells or derates, at the loads of the constraints (5 fF on the
+dm_ and scan outputs, 10 fF on the eq_ outputs). The flat side leaves out
+the clock uncertainty, and times rst_n as a plain setup check. Every arc
+must agree within 2 ps. The setup and hold arcs agree to 0.1 ps, and the
+clock-to-output tables, which are linear between their load points, come
+within the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arcs
+     - Worst setup or hold difference
+     - Worst clock-to-output difference
+     - Run
+   * - SS
+     - 430
+     - 0.0 ps
+     - 1.6 ps
+     - route-2
+   * - TT
+     - 430
+     - 0.0 ps
+     - 1.5 ps
+     - route-2
+   * - FF
+     - 430
+     - 0.0 ps
+     - 1.3 ps
+     - route-2
+
+``make views-model-check-fault`` holds the FF model against flat timing at
+SS and must fail.
 
 Estimates
 ---------
 
 The SRAM macros have Liberty views at the typical corner only. Their
 timing carries a 10% derate, and every figure that rests on them is an
-estimate: the SRAM power, the total power of each window, the SRAM paths
-of the known risks, and every timing model arc that passes through a
-macro.
+estimate: the SRAM power, the total power of each window and the SRAM paths
+of the known risks. No timing model arc passes through a macro.

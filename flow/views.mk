@@ -7,9 +7,10 @@ VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 2
 VIEWS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-# With no derate in either, every setup and hold arc of route-2 equalled
-# flat timing to 0.1 ps, so the tolerance covers only the interpolation of
-# the output load tables.
+# Setup and hold arcs equal derate-free flat timing to 0.1 ps. The
+# clock-to-output tables are linear between load points and came within
+# 1.6 ps of flat timing at the loads of the constraints, so 2 ps covers the
+# interpolation and nothing else.
 VIEWS_TOLERANCE_PS ?= 2
 
 VIEWS_WORK = $(VIEWS_DIR)/work

@@ -6,8 +6,31 @@ source $platform/liberty_suppressions.tcl
 # Every session loads a single corner. With several corners loaded, a
 # model written for the fast corner takes the slow clock-to-output and
 # hides hold misses at the chip level.
+#
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# because the condition of its falling-only arc then disables the default
+# arc. In scan shift every gate is held open, and its registers would go
+# untimed. Each library with ICG cells is read from a run-time copy without
+# that condition.
+set mended_dir $::env(VIEWS_DIR)/work/liberty
+file mkdir $mended_dir
 foreach vt $::env(FLOW_VT) {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set handle [open $lib]
+      set text [read $handle]
+      close $handle
+      set cells [regexp -all {cell\s*\(\s*ICG} $text]
+      set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      if {$mended != $cells} {
+        error "$lib: $cells ICG cells, but $mended open-gate conditions removed"
+      }
+      set lib $mended_dir/[file tail $lib]
+      set handle [open $lib.[pid] w]
+      puts -nonewline $handle $text
+      close $handle
+      file rename -force $lib.[pid] $lib
+    }
     read_liberty $lib
   }
 }

@@ -1,7 +1,11 @@
 source flow/views/corner.tcl
 
-# The clock port's driving cell would be counted into every arc of the
-# model, so the functional constraints are read without set_driving_cell.
+# The model is written from the functional constraints without
+# set_driving_cell, set_load and set_timing_derate, since the chip level
+# applies its own drivers, loads and on-chip variation to it. A driving cell
+# on the clock port is counted into every arc. An output load read in the
+# session is counted into the clock-to-output tables a second time (26 ps
+# at the 10 fF of the eq_ outputs).
 set handle [open flow/constraints/func.sdc]
 set lines [split [read $handle] \n]
 close $handle
@@ -9,7 +13,7 @@ set name [string tolower $corner]
 set model_sdc $::env(VIEWS_DIR)/work/model_$name.sdc
 set handle [open $model_sdc w]
 foreach line $lines {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load|set_timing_derate)\s} $line]} {
     puts $handle $line
   }
 }
@@ -17,11 +21,11 @@ close $handle
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 set path $::env(VIEWS_DIR)/taberg_ce_$name.lib
 write_timing_model -library_name taberg_ce_$name -cell_name taberg_ce $path
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # write_timing_model lists the supply ports as plain inputs and ends the
 # area without a semicolon. The supplies are rewritten as pg_pin groups that

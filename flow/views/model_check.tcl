@@ -5,9 +5,10 @@ set library $::env(VIEWS_LIB)
 set tolerance $::env(VIEWS_TOLERANCE_PS)
 set result $::env(VIEWS_RESULT)
 
-# timing model arcs by pin: setup and hold values, and clock-to-output
-# tables over the load
+# timing model arcs by pin: setup and hold values, clock-to-output tables
+# over the load, and each pin's own capacitance
 set arcs {}
+set capacitances {}
 set handle [open $library]
 set pin ""
 set type ""
@@ -15,6 +16,14 @@ set table ""
 set index {}
 foreach line [split [read $handle] \n] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+    continue
+  }
+  if {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> value]} {
+    dict set capacitances $pin $value
     continue
   }
   if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
@@ -52,13 +61,17 @@ proc interpolate {index values x} {
 }
 
 # Flat timing of the block at this corner, with every port at the clock
-# edge of clk_core, as a chip-level timer sees the model's arcs. The model
-# leaves the block's clock uncertainty to the chip's own constraints, so it
-# is taken out of the flat figures here.
+# edge of clk_core, as a chip-level timer sees the model's arcs. Both sides
+# are free of derates and driving cells, and the flat side keeps the loads of
+# the constraints. The model leaves the block's clock uncertainty to the
+# chip's own constraints, so it is taken out of the flat figures here. The
+# model gives rst_n the setup arc of its synchronizer's first register, so
+# the flat side times it as a plain setup check, without the one-period
+# bound of the block's constraints.
 set handle [open flow/constraints/func.sdc]
 set lines {}
 foreach line [split [read $handle] \n] {
-  if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_timing_derate|set_max_delay)\s} $line]} {
     lappend lines $line
   }
 }
@@ -132,7 +145,12 @@ foreach port [lmap object $inputs {get_full_name $object}] {
 }
 
 foreach port [lmap object $outputs {get_full_name $object}] {
-  set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]
+  # A chip-level timer looks the table up at the external load plus the
+  # model pin's own capacitance, which is the block's wire to the port.
+  if {![dict exists $capacitances $port]} {
+    error "no capacitance for $port in $library"
+  }
+  set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]] + [dict get $capacitances $port]}]
   set path [first_path -to [get_ports $port] -path_delay max]
   set flat ""
   if {$path ne ""} {
@@ -147,6 +165,24 @@ foreach port [lmap object $outputs {get_full_name $object}] {
   }
   compare $port clock-to-out $model $flat
 }
+
+# Port arcs through an SRAM rest on its typical view, and on the chip
+# level's derate for it.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [get_full_name [get_cells [$inst getName]]]
+  }
+}
+set through 0
+if {[llength $macros]} {
+  set macro_inputs [get_pins -of_objects [get_cells $macros] -filter "direction == input"]
+  foreach side {max min} {
+    incr through [llength [find_timing_paths -from $inputs -to $macro_inputs -path_delay $side -group_path_count 1000]]
+    incr through [llength [find_timing_paths -from [get_cells $macros] -to $outputs -path_delay $side -group_path_count 1000]]
+  }
+}
+puts $report [format "port paths ending or starting at an SRAM macro: %d" $through]
 
 puts $report [format "%d arcs compared at %s, worst difference %.1f ps, tolerance %.1f ps, %d outside" \
   $compared $corner $worst $tolerance $failures]

@@ -39,7 +39,7 @@ puts $result ""
 puts $result "root clock gate enable, $enable to $gate/ENA"
 puts $result "  setup slack $setup ps, hold slack $hold ps"
 puts $result "  clock at the launching register $launch ps (late), at the gate $capture ps (early)"
-puts $result "  period [get_property [get_clocks clk_core] period] ps, data path [format %.1f \
+puts $result "  period [format %.0f [get_property [get_clocks clk_core] period]] ps, data path [format %.1f \
   [expr {$arrival - $launch}]] ps"
 
 # Operand isolation: each lane's operand clock gate takes op_valid from the
