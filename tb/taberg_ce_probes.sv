@@ -8,14 +8,18 @@ module taberg_ce_probes (
   input  logic          dm_slot_credit,
   input  logic          dm_credit_clear,
   input  logic          eq_tvalid,
+  input  logic          scan_en,
   input  logic          rst,
   input  logic          in_valid_q,
+  input  logic          pilot_ok,
+  input  logic          staging_write,
   input  logic          ingress_busy,
   input  logic          covsynth_busy,
   input  logic          solver_busy,
   input  logic          filter_busy,
   input  logic          egress_busy,
   input  logic          root_enable,
+  input  logic          clk_gated,
   input  logic [1:0]    slot_owed,
   input  logic [1:0]    slot_loaded,
   input  logic          slot_accept,
@@ -29,6 +33,10 @@ module taberg_ce_probes (
   localparam int MAX_SLOTS = 8;
   localparam int IDLE_CYCLES = 1000;
   localparam int BEAT_CREDITS = 192;
+  localparam int WAKE_CLOSED_CYCLES = 4;
+  localparam int WAKE_RULE_CYCLES = 2;
+  localparam int WAKE_LIMIT_CYCLES = 4;
+  localparam int WAKE_GIVE_UP_CYCLES = 64;
 
   int edges;
   bit settled;
@@ -59,6 +67,123 @@ module taberg_ce_probes (
         $error("root gate enable %b, busy flags %b after %0d idle cycles", root_enable,
                {ingress_busy, covsynth_busy, solver_busy, filter_busy, egress_busy}, idle_cycles);
       end
+    end
+  end
+
+  // wake from a closed root gate
+  int closed_cycles;
+  bit waking;
+  int wake_start;
+  int wake_cycles;
+  int wake_count;
+  int wake_worst;
+  int wake_taken;
+  int wake_staged;
+  int gated_edges;
+  int gated_mark;
+  bit edge_due;
+  bit beat_due;
+  bit staging_due;
+  bit summary_done;
+  string run_name;
+
+  initial begin
+    run_name = "workload";
+    void'($value$plusargs("test=%s", run_name));
+  end
+
+  always @(posedge clk_gated) begin
+    gated_edges++;
+  end
+
+  always @(posedge clk) begin
+    bit accepted;
+    accepted = dm_valid && !dm_credit_clear && !rst;
+
+    // a beat of a wake is in the input register an edge later, and a pilot
+    // for a loaded slot is written to staging at the edge after that
+    if (beat_due && !rst) begin
+      if (in_valid_q) begin
+        wake_taken++;
+      end else begin
+        $error("beat sampled at the port during a wake in cycle %0d was not taken by ingress", edges);
+      end
+    end
+    if (staging_due && !rst) begin
+      if (staging_write) begin
+        wake_staged++;
+      end else begin
+        $error("pilot sampled at the port during a wake in cycle %0d was not written to staging", edges - 1);
+      end
+    end
+    staging_due = beat_due && !rst && in_valid_q && pilot_ok;
+    beat_due = 1'b0;
+
+    if (rst) begin
+      waking = 1'b0;
+      staging_due = 1'b0;
+    end else if (waking) begin
+      wake_cycles++;
+      if (root_enable) begin
+        waking = 1'b0;
+        edge_due = 1'b1;
+        wake_count++;
+        if (wake_cycles > wake_worst) begin
+          wake_worst = wake_cycles;
+        end
+        if (wake_cycles > WAKE_LIMIT_CYCLES) begin
+          $error("wake latency %0d cycles from the beat in cycle %0d, over the limit of %0d",
+                 wake_cycles, wake_start, WAKE_LIMIT_CYCLES);
+        end else if (wake_cycles > WAKE_RULE_CYCLES) begin
+          $error("wake latency %0d cycles from the beat in cycle %0d, the root enable rule gives %0d",
+                 wake_cycles, wake_start, WAKE_RULE_CYCLES);
+        end
+      end else if (wake_cycles >= WAKE_GIVE_UP_CYCLES) begin
+        $error("root gate still closed %0d cycles after the beat in cycle %0d", wake_cycles, wake_start);
+        waking = 1'b0;
+      end
+    end
+
+    // a beat sampled while the gated branch has had no edge for a few cycles starts a wake
+    if (accepted && !waking && !root_enable && !scan_en && closed_cycles >= WAKE_CLOSED_CYCLES - 1) begin
+      if (summary_done) begin
+        $error("wake in cycle %0d after the wake summary was printed", edges + 1);
+      end
+      waking = 1'b1;
+      wake_start = edges + 1;
+      wake_cycles = 0;
+      gated_mark = gated_edges;
+    end
+    if (accepted && waking) begin
+      beat_due = 1'b1;
+    end
+    closed_cycles = (root_enable || scan_en) ? 0 : closed_cycles + 1;
+  end
+
+  // Gated edges are counted in their own process, so they are compared half
+  // a cycle later. The summary waits for the demapper's end, because the
+  // bench's verdict must stay the last line of the run.
+  always @(negedge clk) begin
+    if (edge_due && gated_edges != gated_mark + 1) begin
+      $error("gated branch saw %0d clock edges up to the first enabled one of the wake in cycle %0d, 1 expected",
+             gated_edges - gated_mark, wake_start);
+    end
+    edge_due = 1'b0;
+
+    if (!summary_done && taberg_ce_tb.demapper_mode == taberg_ce_tb.DM_END && !waking && !edge_due && !beat_due && !staging_due) begin
+      summary_done = 1'b1;
+      $display("probe: wake latency worst %0d cycles over %0d wakes", wake_worst, wake_count);
+      $display("probe: %0d beats sampled during wakes taken by ingress, %0d pilots among them written to staging",
+               wake_taken, wake_staged);
+      if (wake_count == 0 && (run_name == "idle" || run_name == "workload" || run_name == "load68")) begin
+        $error("run %s has idle periods before its traffic but saw no wake", run_name);
+      end
+    end
+  end
+
+  final begin
+    if (!summary_done) begin
+      $error("run ended before the wake summary");
     end
   end
 
@@ -222,14 +347,18 @@ bind taberg_ce taberg_ce_probes u_probes (
   .dm_slot_credit  (dm_slot_credit),
   .dm_credit_clear (dm_credit_clear),
   .eq_tvalid       (eq_tvalid),
+  .scan_en         (scan_en),
   .rst             (rst),
-  .in_valid_q      (in_valid_q),
+  .in_valid_q      (u_ingress.in_valid_q),
+  .pilot_ok        (u_ingress.pilot_ok),
+  .staging_write   (u_ingress.stg_wr_en),
   .ingress_busy    (ingress_busy),
   .covsynth_busy   (covsynth_busy),
   .solver_busy     (solver_busy),
   .filter_busy     (filter_busy),
   .egress_busy     (egress_busy),
   .root_enable     (u_clock_ctrl.enable_q),
+  .clk_gated       (u_clock_ctrl.clk_gated),
   .slot_owed       (u_ingress.slot_owed),
   .slot_loaded     (slot_loaded),
   .slot_accept     (u_ingress.slot_accept),
