@@ -86,9 +86,38 @@ Runs
      -
      -
      - 27.88 mW, 1.24% drop
+   * - function-3
+     - 217d866
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route-3
+     - 1a347a1 (flow scripts of 444e716)
+     - GDS after ECO, own checks, views
+     - +2.8
+     - 0.0
+     - +6.7
+     - 0
+     - 0 router markers
+     - 22,241
+   * - record-3
+     - 1a347a1
+     - sign-off checks with figures, on route-3, --record
+     - +2.8
+     - 0.0
+     - +1.0
+     -
+     -
+     - 18,332 (cells)
 
 Hold figures are at the fast corner, the others at the slow corner.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/taberg_ce.toml
---record`` (runs signoff-1 and, for power_mw, a power and ir run with --record on the same database) and holds the figures that the sign-off
-command's record check compares with later runs.
+--record`` and holds the figures that the sign-off command's record check
+compares with later runs. It was renewed by run record-3 on route-3's
+database, since the RTL changes, the new repair margins and the closed
+timing moved the main figures beyond 2%.
