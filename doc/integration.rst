@@ -116,24 +116,24 @@ port budgets to hold.
      - Port registers from the mean (limit 58.8 ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 488.3 ps
-     - 55.7 ps
-     - route-2
+     - 479.1 ps
+     - 58.7 ps
+     - route-3
    * - TT
-     - 364.9 ps
-     - 42.0 ps
-     - route-2
+     - 355.5 ps
+     - 48.2 ps
+     - route-3
    * - FF
-     - 295.7 ps
-     - 34.9 ps
-     - route-2
+     - 286.9 ps
+     - 41.7 ps
+     - route-3
 
 Port budgets
 ------------
 
 The port delays count from the mean clock arrival at the port registers.
 The worst slack against each budget, at SS in the functional mode on the
-extracted parasitics of route-2, is given below.
+extracted parasitics of route-3, is given below.
 
 .. list-table::
    :header-rows: 1
@@ -144,23 +144,23 @@ extracted parasitics of route-2, is given below.
      - Hold slack
    * - dm_ inputs
      - 470 ps, driven by a cell as strong as BUFx4
-     - 358.5 ps
-     - 50.7 ps
+     - 313.4 ps
+     - 50.3 ps
    * - dm_ outputs
      - 470 ps, at most 5 fF
-     - 401.2 ps
-     - 206.7 ps
+     - 434.9 ps
+     - 191.6 ps
    * - eq_tready
      - 530 ps
-     - 36.1 ps
-     - 31.5 ps
+     - 68.5 ps
+     - 67.3 ps
    * - eq_ outputs
      - 530 ps, at most 10 fF
-     - 317.9 ps
-     - 75.4 ps
+     - 338.3 ps
+     - 91.8 ps
    * - rst_n
      - one period, asynchronous
-     - 72.8 ps
+     - 103.8 ps
      - none, by design
 
 Reset
@@ -188,7 +188,7 @@ Power and supply drop
 ---------------------
 
 Power was measured at TT on the routed database over 40,000-cycle windows
-of the bench's slot schedule (run signoff-1).
+of the bench's slot schedule (run route-3, ``make power``).
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +200,19 @@ of the bench's slot schedule (run signoff-1).
      - Standard cells
    * - idle
      - 0.03%
-     - 2.211 mW
+     - 2.271 mW
      - 0.776 mW
-     - 1.435 mW
+     - 1.495 mW
    * - 68 PRB
      - 16.5%
-     - 6.432 mW
+     - 6.599 mW
      - 2.312 mW
-     - 4.120 mW
+     - 4.287 mW
    * - 273 PRB (full load)
      - 65.3%
-     - 19.306 mW
+     - 19.790 mW
      - 6.944 mW
-     - 12.362 mW
+     - 12.847 mW
 
 The sign-off power check reads 27.88 mW for the 273-PRB window, of which
 15.49 mW is SRAM (run signoff-2). It assumes 1.5 mW for each active

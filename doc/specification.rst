@@ -455,9 +455,12 @@ area plus macro area over core area, and is fixed at RTL freeze.
      - the two staging SRAMs, stacked flush with the north and south core
        edges, pins facing east
    * - centre
-     - covariance synthesizer and kernel SRAM to the north-west, solver
-       and weight buffer to the north, MAC lanes and filter across the
-       middle, root clock gate at the centre
+     - covariance synthesizer and kernel SRAM to the north-west, weight
+       buffer on the north edge, solver across the middle, root clock gate
+       at the centre; in the final layout (run route-3) lanes 1 and 2 lie
+       in the north-east beside the weight buffer, lane 0 in the
+       south-east, and the filter's operand loader in the south-west
+       beside the low staging SRAM
    * - reorder
      - the two reorder SRAMs, stacked flush with the north and south core
        edges, pins facing west
@@ -487,7 +490,8 @@ Main sizes
      - 5 x 702.2 plus 280.9
    * - standard-cell area at synthesis
      - 14,225 um2
-     - flat netlist of the frozen RTL at LANES=3, 101,388 cells
+     - flat netlist of the frozen RTL at LANES=3, 101,388 cells; after
+       the post-freeze changes 14,369 um2 (54.20% starting utilization)
    * - core
      - 231.552 x 144.720 um
      - (14,225 + 3,792) / 0.54 = 33,365 um2 at 1.6:1, rounded up to the
