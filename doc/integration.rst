@@ -4,9 +4,8 @@ Integration notes
 Taberg-CE is one flat hard block with one clock and one reset. The modem
 carries two instances, one per component carrier, and they share nothing.
 The port protocol is given in the Taberg-CE interface, and this note gives
-what the chip level must provide around the block. Figures marked route-2
-or signoff-1 were measured on the routed database of that run and are
-replaced by those of the final run before release.
+what the chip level must provide around the block. Figures name the run
+that measured them; route-3 is the final routed database.
 
 Outline and pins
 ----------------
@@ -214,17 +213,16 @@ of the bench's slot schedule (run route-3, ``make power``).
      - 6.944 mW
      - 12.847 mW
 
-The sign-off power check reads 27.88 mW for the 273-PRB window, of which
-15.49 mW is SRAM (run signoff-2). It assumes 1.5 mW for each active
-256x64 macro and 1.0 mW for the 128x64 macro, so it stands above the
-figures of the table.
+The sign-off power check reads 28.36 mW for the 273-PRB window (run
+route-3). It assumes 1.5 mW for each active 256x64 macro and 1.0 mW for
+the 128x64 macro, so it stands above the figures of the table.
 
-The block's static drop is 1.24% of the supply on VDD and on VSS (run
-signoff-2), measured from the M8 and M9 straps. Drops of the levels add,
-so of a 3% budget for each rail at the cells, the block takes 1.24% (41%
-of the budget) and leaves 1.76% for the chip grid from the bumps to the
-block's straps. Both instances draw their full-load current at the same
-time when both carriers are scheduled.
+The block's static drop is 1.18% of the supply (8.2 mV) at worst of VDD
+and VSS (run route-3), measured from the M8 and M9 straps. Drops of the
+levels add, so of a 3% budget for each rail at the cells, the block takes
+1.18% (39% of the budget) and leaves 1.82% for the chip grid from the
+bumps to the block's straps. Both instances draw their full-load current
+at the same time when both carriers are scheduled.
 
 Hand-off views
 --------------
@@ -292,18 +290,18 @@ within the figures below.
    * - SS
      - 430
      - 0.0 ps
-     - 1.6 ps
-     - route-2
+     - 1.7 ps
+     - route-3
    * - TT
      - 430
      - 0.0 ps
      - 1.5 ps
-     - route-2
+     - route-3
    * - FF
      - 430
      - 0.0 ps
-     - 1.3 ps
-     - route-2
+     - 1.4 ps
+     - route-3
 
 ``make views-model-check-fault`` holds the FF model against flat timing at
 SS and must fail.

@@ -113,6 +113,24 @@ Runs
      -
      -
      - 18,332 (cells)
+   * - route-3 sign-off
+     - 1a347a1
+     - whole sign-off run inside make signoff: FAIL on gatesim directed (final netlist) alone, 28 checks pass
+     - +2.8
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 18,332 (cells)
+   * - release-1
+     - 1a347a1
+     - signoff run --release on route-3's build: the same verdict
+     - +2.8
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 18,332 (cells)
 
 Hold figures are at the fast corner, the others at the slow corner.
 

@@ -210,6 +210,62 @@ The lanes were not moved (above). No run measured how much of the 18,104
 hold buffers of the tree stage a smaller margin there would save; the
 global route's hold repair took most of its 46 minutes.
 
+Sign-off
+--------
+
+The sign-off run inside ``make signoff`` (build/signoff/full) and the
+release run on the same build (release-1) both end in SIGNOFF FAIL with
+28 checks passed and one failed:
+
+.. code-block:: text
+
+   fail final/test=directed,seed=11: fails from seed1, seed2, seed3, ones:
+     BENCH FAIL directed: dm_credit_clear rose without a reset at cycle 5871
+   error: beat beyond the expected stream of segment 1: tuser 85 tlast 0 ...
+
+The bench run ``directed`` holds scan_en high for 300 cycles, a segment
+written for the RTL, where shifting changes nothing. On the final netlist
+the chains really shift, so the reset synchronizer and egress take the
+shifted state: the block resets itself and sends garbage beats. The
+synthesized netlist has no chains yet and passes. The fault is the
+bench's, and the fix is to hold rst_n low across the segment and send the
+kernel table again afterwards, as the interface asks after a scan test.
+It was not made in this run; the item stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-1 (route-2)
+     - route-3
+   * - setup, worst of both modes and corners
+     - -9.7 ps
+     - +2.8 ps
+   * - hold, worst
+     - -25.4 ps (FF)
+     - +1.0 ps (FF)
+   * - clock-pin slew at typical
+     - 107.5 ps
+     - 44.0 ps
+   * - port registers from the mean
+     - 55.7 ps
+     - 56.6 ps (limit 58.8)
+   * - Liberty slew
+     - 377 ps on net6491
+     - pass
+   * - registers unmatched against the RTL
+     - 108
+     - 0
+   * - power, 273-PRB window at TT (estimate)
+     - 27.88 mW
+     - 28.36 mW
+   * - static drop (estimate)
+     - 1.24%
+     - 1.18%
+   * - gate-level bench runs
+     - 24 of 24
+     - 23 of 24
+
 Excerpts: ``runs/route-3-timing.txt`` (setup, hold, port budgets and
 port-register spread in both modes at SS, TT and FF), ``runs/route-3-
 risks.txt`` (root-gate enable, operand-isolation enables, SRAM buses at

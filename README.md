@@ -9,68 +9,99 @@ the estimates and each slot's time-interpolation weights to the
 equalizer. The block is hardened flat in ASAP7 at 850 MHz (clk_core,
 1.176 ns at SS, 0.63 V, 100 C) with six SRAM macros.
 
-![Routed layout, run route-2](runs/route-2.png)
+![Final layout of run route-3, standard cells coloured by unit](runs/route-3.png)
 
-The design is **not signed off**. It has been taken to GDS, and the first
-whole sign-off run (run signoff-1) fails on the items listed in
-`signoff/pending`: setup by 9.7 ps, hold by 25.4 ps, one clock pin's
-slew, one net's slew, and the netlist-to-RTL register match.
+The design is **not signed off**. `make signoff` from a clean checkout
+(run route-3) built every stage, passed every own check and ended with
+SIGNOFF FAIL on a single item: the bench run `directed` on the final
+netlist, whose scan_en segment shifts the chains in mid-run without a
+reset around it (a fault of the bench, listed in `signoff/pending`). The
+other 28 checks pass, among them setup, hold, clock slew, port skew,
+electrical, the register match, DRC, LVS, power, IR drop, coverage and
+mutants. The release run on the same database (release-1) gives the same
+verdict.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit 5c8d1d5. The outline that 54% starting
-utilization gives from its netlist (101,388 cells, 14,225 um2 of cells and
-3,792 um2 of SRAM) at 1.6:1 is fixed in the flow:
+The RTL was frozen at commit 5c8d1d5, which fixed the outline. After
+freeze it changed once, at commit 5b45c7d, for the third review round's
+interface cases (T1, T4 and T5 in `doc/design_review.rst`) and for the
+register match of the sign-off command (every register array packed);
+the outline stayed as frozen.
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
 | core | 231.552 um | 144.720 um | 33,510 um2 |
-| die | 235.872 um | 149.040 um | 35,154 um2 |
-
-From here on, an RTL change needs a reason from a report, a review
-finding or a failing test.
+| die | 235.872 um | 149.040 um | 35,154 um2 (goal at most 35,155) |
 
 ## Targets and measured results
 
+Run route-3 is `make signoff` in a clean clone with an empty build folder
+(10 threads), pulled forward to commit 1a347a1 while it ran; every flow
+script is that of commit 444e716 and unchanged since. record-3 and
+release-1 are sign-off runs on its database; record-3 renewed
+`runs/signoff.csv` with --record before route-3's own sign-off run read
+it. Figures that rest on the SRAM views are estimates, because
+those views exist only at the typical corner.
+
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 | signoff-1 | b792cab |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL, 24 of 24 gate-level | signoff-1 | b792cab |
-| RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% | function-2 | 5c8d1d5 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 100% | function-2 | 5c8d1d5 |
-| setup at SS, func, extracted | 0 ps | -9.7 ps (40 endpoints) | signoff-1 | b792cab |
-| hold at SS, TT and FF, both modes | 0 ps | -25.4 ps at FF (53 endpoints) | signoff-1 | b792cab |
-| port registers from the mean clock arrival | at most 58.8 ps (5%) | 55.7 ps at SS, 42.0 at TT, 34.9 at FF (294 port registers) | signoff-1 | b792cab |
-| clock-pin slew at typical | at most 60 ps | 107.5 ps on 1 of 17,050 pins | signoff-1 | b792cab |
-| Liberty slew | at most 320 ps | 377 ps on one 87-pin net | signoff-1 | b792cab |
-| equivalence, final netlist to synthesized | proved | pass | signoff-1 | b792cab |
-| final netlist to RTL | proved | 108 of 17,382 registers unmatched | signoff-1 | b792cab |
-| routing, DRC, LVS | clean | pass (DRC on the 72 windows that the command draws) | signoff-1 | b792cab |
-| starting utilization (flat synthesized netlist over the floorplanned core) | 54% | 53.8% (`make shares`), 57.5% once the floorplan swaps in the scan flops | route-2, signoff-1 | b792cab |
-| synthesized cells (planned about 50,000 placed) | at most 150,000 (sign-off size check) | 101,382 | signoff-1 | b792cab |
-| flops behind clock gates | at least 90% | 99.2% (`make shares`) | signoff-1 | b792cab |
-| SLVT share of cells | at most 35% | 0.3% (`make shares`) | signoff-1 | b792cab |
-| scan shift through every chain | 8 chains pass | 8 of 8 (`make scan-shift`) | signoff-1 | b792cab |
-| static IR drop per rail | 3% | 1.24% on VDD and VSS (estimate) | signoff-2 | 2a3f37d |
-| sign-off power, 273-PRB window at TT | reported | 27.88 mW, of which 15.49 mW SRAM (estimate) | signoff-2 | 2a3f37d |
-| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.3% (`make power`, estimate) | signoff-1 | b792cab |
+| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 | function-3 | 217d866 |
+| wake latency of the first beat after idle | at most 4 cycles | 2 in every bench run, no beat lost | make bench | 859aa39 |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL and the synthesized netlist, 11 of 12 on the final netlist (`directed` fails, see below) | route-3 | 1a347a1 |
+| RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% | function-3 | 217d866 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 100% (two root-gate survivors, see below) | function-3 | 217d866 |
+| setup at SS, both modes, extracted | 0 ps | +2.8 ps | record-3 | 1a347a1 |
+| hold at SS, TT and FF, both modes | 0 ps | +1.0 ps | record-3 | 1a347a1 |
+| port registers from the mean clock arrival | at most 58.8 ps (5%) | 56.6 ps at SS (283 port registers) | route-3 | 1a347a1 |
+| clock-pin slew at typical | at most 60 ps | 44.0 ps | route-3 | 1a347a1 |
+| Liberty slew, capacitance | Liberty limits | pass | record-3 | 1a347a1 |
+| equivalence, final netlist to synthesized | proved | pass | route-3 | 1a347a1 |
+| final netlist to RTL, registers | every register matched | pass (17,229 registers) | route-3 | 1a347a1 |
+| routing, DRC, LVS | clean | pass, 0 DRC violations (on the windows that the command draws) | route-3 | 1a347a1 |
+| die area | at most 35,155 um2 | 35,154 um2 | record-3 | 1a347a1 |
+| starting utilization (flat synthesized netlist, before the scan swap, over the floorplanned core) | 54% within a point | 54.20% (`make shares`) | route-3 | 1a347a1 |
+| synthesized cells (planned about 50,000 placed) | at most 150,000 (sign-off size check) | 102,701 | record-3 | 1a347a1 |
+| flops behind clock gates | at least 90% | 99.2% (`make shares`) | route-3 | 1a347a1 |
+| SLVT share of cells | at most 35% | 0.5% (`make shares`) | route-3 | 1a347a1 |
+| scan shift through every chain | 8 chains pass | 8 of 8, kernel table kept through the shift (`make scan-shift`) | route-3 | 1a347a1 |
+| static IR drop per rail | 3% | 1.18% (8.2 mV) (estimate) | route-3 | 1a347a1 |
+| sign-off power, 273-PRB window at TT | reported | 28.36 mW (estimate) | record-3 | 1a347a1 |
+| window power, total / SRAM / cells, at TT | reported | idle 2.27 / 0.78 / 1.50 mW, 68 PRB 6.60 / 2.31 / 4.29 mW, 273 PRB 19.79 / 6.94 / 12.85 mW (`make power`, SRAM and totals estimates) | route-3 | 1a347a1 |
+| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.4% (`make power`) | route-3 | 1a347a1 |
+| Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside at SS, TT and FF (`make views-model-check`) | route-3 | 1a347a1 |
 
-Figures that rest on the SRAM views are estimates, because those views
-exist only at the typical corner.
+Closed in route-3: setup and hold in both modes at every corner, clock-
+pin slew, Liberty slew, the register match, starting utilization, the
+die-area goal, the power windows and the hand-off views with their
+checks. Open:
 
-## Status
+* Gate-level bench run `directed` on the final netlist. Its scan_en
+  segment, meant for the RTL, shifts the netlist's chains in mid-run, so
+  the reset synchronizer and egress take shifted state, dm_credit_clear
+  rises without a reset and garbage beats leave the block. The bench must
+  hold rst_n low across the segment and send the kernel table again
+  afterwards, as the interface asks after a scan test.
+* Two mutants on the root clock gate's enable survive the sign-off
+  command's mutant check, which cannot see a gate enable at the ports;
+  `make bench` kills both with an assertion bound inside the design.
+* The lanes are not placed between the solver, the weight buffer and the
+  filter's operand loader (`runs/route-3.rst`).
+* The count of cells is about twice the plan's estimate (102,701
+  synthesized, 130,114 placed), which `runs/synth-1.rst` explains.
+* Hold passes with +1.0 ps at FF on a scan input path; the margin that
+  the flow carries cost 23,484 hold buffers.
 
-Closed: the specification and interface, the bit-exact reference model,
-the full-size RTL with every unit and all six macros (LANES=3), frozen at
-5c8d1d5, the testbench with its twelve runs, coverage and mutants, the
-constraints for the functional and shift modes, the flow from synthesis
-to GDS with scan chains, clock gates, an ECO stage and KLayout streaming,
-the power windows and the hand-off views (`make views`).
+## Release 1.0
 
-Open: the timing and slew misses of run signoff-1 and the register match
-between the final netlist and the RTL. The count of cells is about twice
-the plan's estimate, which `runs/synth-1.rst` explains. Every miss is
-listed with its figure in `signoff/pending`.
+Release 1.0 is commit CURRENT_COMMIT, built by `make signoff` in a clean
+clone (run route-3) and judged by `signoff run signoff/taberg_ce.toml
+--release` on the same build (run release-1). Verdict: SIGNOFF FAIL, on
+the gate-level bench run `directed` alone, so the block is **not signed
+off**. The open items are listed above with their figures. To rebuild:
+clone, link `build/` to an empty folder, and run `make signoff
+FLOW_THREADS=10 SIGNOFF_JOBS=10`; the flow's figures repeat at 10
+threads.
 
 ## Use
 
@@ -78,26 +109,28 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's checks, the four-state reset check, every bench run,
-the sign-off command's lock, design, bench, coverage and mutant checks, the flow
-through global placement with its constraint, macro and supply checks,
-the floorplan and scan target check, and the early sign-off run on the
-placed database. In a clean clone it took 28 minutes at 4 threads, most
-of it timing-driven global placement. `make test` runs only the
-simulations. `make place` runs the flow through placement, `make gds` to
-the GDS, and `make signoff` the whole flow, the own checks (reset, scan
-shift, shares and power windows, each with its failing case), the
-hand-off views and the sign-off command.
+It runs the model's checks, the four-state reset check, every bench run
+with its internal assertions, the sign-off command's lock, design, bench,
+coverage and mutant checks, the flow through global placement with its
+constraint, macro and supply checks, the floorplan and scan target check,
+and the early sign-off run on the placed database, side by side with
+`make -j`. In a clean clone it took 22 minutes at 4 threads beside other
+runs (27.7 before the parts ran side by side); global placement is the
+longest part. `.ci/run` installs the Debian packages and pytest that are
+missing. `make test` runs only the simulations. `make place` runs the
+flow through placement, `make gds` to the GDS, and `make signoff` the
+whole flow, the own checks (reset, scan shift, shares and power windows,
+each with its failing case), the hand-off views with their checks, the
+timing and known-risk reports, the unit picture and the sign-off command.
 
-The flow's results repeat at a fixed thread count. Run route-2 used 8
-threads through global route and 10 from detailed route on; from a clean
-checkout the whole flow to GDS takes about 2.5 hours at those counts,
-half of it in detailed routing and the ECO's second routing.
+The flow's results repeat at a fixed thread count. Run route-3 used 10
+threads throughout; from a clean checkout the flow to GDS took about
+2.7 hours, of which 46 minutes in global route with its hold repair and
+75 minutes in detailed routing and the ECO's second routing.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout,
-GNU make, Python 3 with pytest (installed by `.ci/run`), and the ASAP7
-platform in `$FLOW_HOME`.
+GNU make, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`.
 
 ## Layout of the repository
 
