@@ -114,9 +114,9 @@ with its internal assertions, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan target check,
 and the early sign-off run on the placed database, side by side with
-`make -j`. In a clean clone it took 22 minutes at 4 threads beside other
-runs (27.7 before the parts ran side by side); global placement is the
-longest part. `.ci/run` installs the Debian packages and pytest that are
+`make -j`. In a clean clone with an empty HOME it took 20.6 minutes at
+commit 6b69d1d with the machine to itself (27.7 before the parts ran side
+by side); global placement is the longest part. `.ci/run` installs the Debian packages and pytest that are
 missing. `make test` runs only the simulations. `make place` runs the
 flow through placement, `make gds` to the GDS, and `make signoff` the
 whole flow, the own checks (reset, scan shift, shares and power windows,
