@@ -173,6 +173,15 @@ demapper is reset, ``rst_n`` of this block must be asserted with it,
 because the block cannot see a reset of the demapper alone and the two
 credit counts would disagree.
 
+A scan test is run inside a reset: ``rst_n`` is low from at least 8
+cycles before ``scan_en`` first rises until at least 16 cycles after it
+last falls, capture cycles included. From ``scan_en`` rising until 12
+cycles after it last falls, every output carries shifted state and the
+demapper and the equalizer ignore it; from then until the reset ends,
+``dm_credit_clear`` is high and ``eq_tvalid`` low, as in any reset. The
+kernel table is then sent again (see Kernel packet). The bench's
+directed run drives this sequence with 300 shift cycles.
+
 Packets
 ~~~~~~~
 

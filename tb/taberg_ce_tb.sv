@@ -13,6 +13,11 @@ module taberg_ce_tb;
   localparam int MAX_GROUPS = 80;
   localparam int MAX_REPORTS = 8;
   localparam int STALL_CYCLES = 200000;
+  // a scan test inside a reset: rst_n low this long before scan_en rises and after it falls
+  localparam int SCAN_BEFORE = 8;
+  localparam int SCAN_AFTER = 16;
+  // cycles after scan_en falls in which the shifted state may still show at the ports
+  localparam int SCAN_SETTLE = 12;
 
   // stimulus line: release, flags, credits needed, data
   localparam int F_CFG = 0;
@@ -30,7 +35,6 @@ module taberg_ce_tb;
   localparam logic [7:0] CMD_MARK = 8'd5;
   localparam logic [7:0] CMD_WINDOW = 8'd6;
   localparam logic [7:0] CMD_END = 8'd7;
-  localparam logic [7:0] CMD_SCAN = 8'd8;
 
   // expected line: control, tag, tuser, tdata
   localparam int E_LAST = 0;
@@ -142,7 +146,6 @@ module taberg_ce_tb;
   int end_tail;
   int end_count;
   bit end_met;
-  int scan_left;
   logic [31:0] traffic_state;
 
   // beat credits as seen at the ports, apart from the demapper's own count
@@ -166,6 +169,10 @@ module taberg_ce_tb;
   int reset_at;
   bit reset_garbage;
   int reset_left;
+  int reset_scan;
+
+  // a scan test: shifted state may show at the ports while this is set
+  bit scan_window;
 
   // equalizer
   int ready_default;
@@ -297,7 +304,6 @@ module taberg_ce_tb;
     end_tail = 0;
     end_count = 0;
     end_met = 1'b0;
-    scan_left = 0;
     link_credits = 0;
 
     reset_armed = 1'b0;
@@ -308,6 +314,8 @@ module taberg_ce_tb;
     reset_at = 0;
     reset_garbage = 1'b0;
     reset_left = 8;
+    reset_scan = 0;
+    scan_window = 1'b0;
 
     ready_override = 0;
     ready_left = 0;
@@ -483,6 +491,9 @@ module taberg_ce_tb;
   endtask
 
   task automatic check_in_reset();
+    if (scan_window) begin
+      return;
+    end
     if (!seen_clear) begin
       fail($sformatf("dm_credit_clear low %0d cycles after rst_n fell", cycle - low_edge));
     end
@@ -607,7 +618,7 @@ module taberg_ce_tb;
 
   // a beat only while a beat credit is held; a pause may fall between any two beats
   task automatic watch_link();
-    if (!powered || seen_clear) begin
+    if (!powered || seen_clear || scan_window) begin
       link_credits = 0;
       return;
     end
@@ -628,7 +639,7 @@ module taberg_ce_tb;
 
   // demapper credits
   task automatic keep_credits();
-    if (!powered || seen_clear) begin
+    if (!powered || seen_clear || scan_window) begin
       credits = 0;
       slot_credits = 0;
       return;
@@ -678,7 +689,7 @@ module taberg_ce_tb;
   task automatic run_demapper();
     next_valid = 1'b0;
 
-    if (!powered) begin
+    if (!powered || scan_window) begin
       return;
     end
 
@@ -791,6 +802,7 @@ module taberg_ce_tb;
           reset_mode = int'(data[25:24]);
           reset_garbage = data[26];
           reset_credits = int'(data[111:96]);
+          reset_scan = int'(data[127:112]);
           reset_at = cycle + int'(data[63:32]) + int'(draw_traffic(data[95:64] - data[63:32] + 1));
           stim_index++;
           return 1'b1;
@@ -829,21 +841,6 @@ module taberg_ce_tb;
           window_kind = int'(data[15:8]);
           slot_cycles = int'(data[47:16]);
           window_mark = cycle;
-          stim_index++;
-          return 1'b1;
-        end
-        CMD_SCAN: begin
-          if (scan_left == 0 && !next_scan_en) begin
-            scan_left = int'(data[39:8]);
-            next_scan_en = 1'b1;
-            return 1'b0;
-          end
-          if (scan_left > 0) begin
-            scan_left--;
-            last_progress = cycle;
-            return 1'b0;
-          end
-          next_scan_en = 1'b0;
           stim_index++;
           return 1'b1;
         end
@@ -905,6 +902,21 @@ module taberg_ce_tb;
     bit fire;
     if (reset_left > 0) begin
       reset_left--;
+      // a scan test: scan_en high while rst_n is held low, as the interface asks
+      if (reset_scan > 0) begin
+        if (reset_left == reset_scan + SCAN_AFTER) begin
+          next_scan_en = 1'b1;
+          scan_window = 1'b1;
+          $display("bench: scan_en high for %0d cycles inside the reset, from cycle %0d", reset_scan, cycle + 1);
+        end
+        if (reset_left == SCAN_AFTER) begin
+          next_scan_en = 1'b0;
+        end
+        if (reset_left == SCAN_AFTER - SCAN_SETTLE) begin
+          scan_window = 1'b0;
+          reset_scan = 0;
+        end
+      end
       if (reset_left == 0) begin
         next_rst_n = 1'b1;
       end
@@ -921,6 +933,9 @@ module taberg_ce_tb;
     if (fire) begin
       next_rst_n = 1'b0;
       reset_left = reset_length;
+      if (reset_scan > 0) begin
+        reset_left = SCAN_BEFORE + reset_scan + SCAN_AFTER;
+      end
       reset_armed = 1'b0;
       reset_fired = 1'b1;
       switch_pending = 1'b1;

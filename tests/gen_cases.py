@@ -44,7 +44,6 @@ CMD_DRAIN = 4
 CMD_MARK = 5
 CMD_WINDOW = 6
 CMD_END = 7
-CMD_SCAN = 8
 
 # reset triggers
 AT_ONCE = 0
@@ -122,12 +121,11 @@ class Case:
     def window(self, kind, slot_cycles=SLOT_CYCLES):
         self.command(CMD_WINDOW, kind | (slot_cycles << 8))
 
-    def scan(self, cycles):
-        self.command(CMD_SCAN, cycles)
-
-    def reset(self, trigger=AT_ONCE, length=3, credits=0, earliest=0, latest=0, garbage=False, release=0):
+    # scan: a scan test of that many shift cycles inside the reset (scan_en
+    # high while rst_n is held low, which the bench then stretches)
+    def reset(self, trigger=AT_ONCE, length=3, credits=0, earliest=0, latest=0, garbage=False, release=0, scan=0):
         value = length | (trigger << 16) | (int(garbage) << 18)
-        value |= (earliest << 24) | (latest << 56) | (credits << 88)
+        value |= (earliest << 24) | (latest << 56) | (credits << 88) | (scan << 104)
         self.command(CMD_RESET, value, release)
 
     def resume(self):
@@ -569,13 +567,15 @@ def directed_case():
     straddle = make_slot(rng, 60, 3, (2, 11), classes=(12, 4), number=3)
     case.slot(straddle)
 
-    # scan_en high while idle, then a reset and a slot from the kept table
+    # a scan test inside a reset: rst_n low, scan_en high for 300 cycles,
+    # rst_n low again before it rises; then the whole kernel table again, as
+    # the interface asks after a scan test, and a slot that reads it
     case.drain(20)
-    case.scan(300)
-    case.reset()
+    case.reset(scan=300)
     case.resume()
-    kept = make_slot(rng, 200, 2, (5,), classes=(12, 30), number=4)
-    case.slot(kept)
+    case.kernel(table)
+    reloaded = make_slot(rng, 200, 2, (5,), classes=(12, 30), number=4)
+    case.slot(reloaded)
 
     # after a reset, a slot packet with N = 0 and one of 15 beats return
     # their credits, and the next slot reports both errors
