@@ -27,7 +27,7 @@ VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT) $(REPAIR_VT)" VIEWS
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_SESSION = $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/inputs flow/views/corner.tcl
 
-.PHONY: views views-check views-model-check views-model-check-fault views-check-fault views-timing views-risks
+.PHONY: views views-check views-model-check views-model-check-fault views-check-fault views-timing views-risks views-lanes
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -170,3 +170,11 @@ $(VIEWS_DIR)/risks.txt: flow/views/risks.tcl flow/constraints/func.sdc $(VIEWS_S
 	@cat $@
 
 views-risks: $(VIEWS_DIR)/risks.txt
+
+# where the lanes sit against their neighbours, with the slack between them
+$(VIEWS_DIR)/lanes.txt: flow/views/lanes.tcl flow/constraints/func.sdc $(VIEWS_SESSION)
+	$(call views_step,lanes,$(VIEWS_ENV) VIEWS_CORNER=ss VIEWS_RESULT=$@.new $(VIEWS_OPENROAD) flow/views/lanes.tcl)
+	@mv $@.new $@
+	@cat $@
+
+views-lanes: $(VIEWS_DIR)/lanes.txt
