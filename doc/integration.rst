@@ -183,6 +183,14 @@ runs at 100 MHz with scan_en high. scan_en is also the test enable of every
 clock gate, and it must be held low in the functional mode, where the
 block's constraints and models assume it at 0.
 
+A scan test runs inside a reset of the block: rst_n low from at least 8
+cycles before scan_en first rises until at least 16 cycles after it last
+falls. No SRAM is read or written while scan_en is high, but the
+functional edges after shift and the capture cycles run on shifted state,
+so the demapper sends the kernel table again after a scan test. The
+block's outputs carry shifted state until 12 cycles after scan_en last
+falls (see the interface's Reset and credit clear).
+
 Power and supply drop
 ---------------------
 
