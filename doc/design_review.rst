@@ -227,7 +227,12 @@ fixed where it failed.
      - Every SRAM wrapper holds chip and write enable off while scan_en is
        high. Functional edges after shift, before the reset acts, and the
        capture cycles of a scan test still run on shifted state, so the
-       table must be sent again after a scan test.
+       table must be sent again after a scan test, and a scan test runs
+       inside a reset (interface, Reset and credit clear).
      - gate-level scan check (make scan-shift), which fails on the netlist
        from before the fix (228 of 256 words changed); the bench asserts
-       in every run that no SRAM is enabled while scan_en is high
+       in every run that no SRAM is enabled while scan_en is high; bench
+       run directed holds scan_en high for 300 cycles inside a reset,
+       sends the table again and checks a slot that reads it, on the RTL
+       and on the final netlist (the sign-off gate-level runs from four
+       start states, run recheck-3)

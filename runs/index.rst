@@ -131,6 +131,24 @@ Runs
      - 0
      - 0
      - 18,332 (cells)
+   * - recheck-3
+     - 7dc1773
+     - whole sign-off run on route-3's database with the bench's scan test inside a reset: gatesim passes 24 of 24 runs, FAIL only on the stale pending row
+     - +2.8
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 18,332 (cells)
+   * - release-2
+     - fae4860
+     - signoff run --release on route-3's database: SIGNOFF PASS, 29 checks pass
+     - +2.8
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 18,332 (cells)
 
 Hold figures are at the fast corner, the others at the slow corner.
 

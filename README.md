@@ -11,15 +11,13 @@ equalizer. The block is hardened flat in ASAP7 at 850 MHz (clk_core,
 
 ![Final layout of run route-3, standard cells coloured by unit](runs/route-3.png)
 
-The design is **not signed off**. `make signoff` from a clean checkout
-(run route-3) built every stage, passed every own check and ended with
-SIGNOFF FAIL on a single item: the bench run `directed` on the final
-netlist, whose scan_en segment shifts the chains in mid-run without a
-reset around it (a fault of the bench, listed in `signoff/pending`). The
-other 28 checks pass, among them setup, hold, clock slew, port skew,
-electrical, the register match, DRC, LVS, power, IR drop, coverage and
-mutants. The release run on the same database (release-1) gives the same
-verdict.
+The design is **signed off**: `signoff run signoff/taberg_ce.toml
+--release` ends with SIGNOFF PASS (29 checks pass, none open) on the
+database of run route-3, which `make signoff` built from a clean checkout
+(run release-2, commit fae4860). route-3's own sign-off had failed on one
+item, the bench run `directed` on the final netlist, whose scan segment
+shifted the chains with rst_n high; the bench now runs a scan test inside
+a reset, as the interface states (commit 7dc1773, `runs/release-2.rst`).
 
 ## RTL
 
@@ -48,7 +46,7 @@ those views exist only at the typical corner.
 |---|---|---|---|---|
 | sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 | function-3 | 217d866 |
 | wake latency of the first beat after idle | at most 4 cycles | 2 in every bench run, no beat lost | make bench | 859aa39 |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL and the synthesized netlist, 11 of 12 on the final netlist (`directed` fails, see below) | route-3 | 1a347a1 |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL, the synthesized and the final netlist, each netlist from four start states | release-2 | fae4860 |
 | RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% | function-3 | 217d866 |
 | mutants caught, all / control | 85% / 70% | 93.3% / 100% (two root-gate survivors, see below) | function-3 | 217d866 |
 | setup at SS, both modes, extracted | 0 ps | +2.8 ps | record-3 | 1a347a1 |
@@ -71,37 +69,41 @@ those views exist only at the typical corner.
 | idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.4% (`make power`) | route-3 | 1a347a1 |
 | Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside at SS, TT and FF (`make views-model-check`) | route-3 | 1a347a1 |
 
-Closed in route-3: setup and hold in both modes at every corner, clock-
-pin slew, Liberty slew, the register match, starting utilization, the
-die-area goal, the power windows and the hand-off views with their
-checks. Open:
+Closed in route-3 and release-2: setup and hold in both modes at every
+corner, clock-pin slew, Liberty slew, the register match, starting
+utilization, the die-area goal, the power windows, the hand-off views
+with their checks, and the bench run `directed` on the final netlist.
+Open items and weaknesses:
 
-* Gate-level bench run `directed` on the final netlist. Its scan_en
-  segment, meant for the RTL, shifts the netlist's chains in mid-run, so
-  the reset synchronizer and egress take shifted state, dm_credit_clear
-  rises without a reset and garbage beats leave the block. The bench must
-  hold rst_n low across the segment and send the kernel table again
-  afterwards, as the interface asks after a scan test.
 * Two mutants on the root clock gate's enable survive the sign-off
   command's mutant check, which cannot see a gate enable at the ports;
   `make bench` kills both with an assertion bound inside the design.
-* The lanes are not placed between the solver, the weight buffer and the
-  filter's operand loader (`runs/route-3.rst`).
+* The lanes sit against the solver's east side, not next to the filter's
+  operand loader. `make views-lanes` shows why no guide was added: the
+  loader has no functional path to a lane, the filter's and the weight
+  buffer's paths to the lanes have 160 to 760 ps to spare, and only the
+  solver's paths bind (8.7 to 42.8 ps at SS), see `runs/release-2.rst`.
+  No placement run with lane guides tested this.
 * The count of cells is about twice the plan's estimate (102,701
-  synthesized, 130,114 placed), which `runs/synth-1.rst` explains.
+  synthesized, 130,114 placed), which `runs/synth-1.rst` explains
+  (listed in `signoff/pending` as the project's own row).
 * Hold passes with +1.0 ps at FF on a scan input path; the margin that
-  the flow carries cost 23,484 hold buffers.
+  the flow carries cost 23,484 hold buffers, and no run measured how many
+  a smaller tree-stage margin would save.
+* The SRAM views exist only at the typical corner, so every figure
+  through a macro (timing at SS and FF, power, IR drop) is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit CURRENT_COMMIT, built by `make signoff` in a clean
-clone (run route-3) and judged by `signoff run signoff/taberg_ce.toml
---release` on the same build (run release-1). Verdict: SIGNOFF FAIL, on
-the gate-level bench run `directed` alone, so the block is **not signed
-off**. The open items are listed above with their figures. To rebuild:
-clone, link `build/` to an empty folder, and run `make signoff
-FLOW_THREADS=10 SIGNOFF_JOBS=10`; the flow's figures repeat at 10
-threads.
+Release 1.0 is the build of run route-3 (flow scripts of commit 444e716,
+RTL of 5b45c7d, unchanged since) with the bench and sign-off files of
+commit fae4860, judged by `signoff run signoff/taberg_ce.toml --release`
+on that build (run release-2). Verdict: **SIGNOFF PASS**, 29 checks pass,
+none pending. The open items above are weaknesses, none of them a failed
+check. To rebuild: clone, link `build/` to an empty folder, and run `make
+signoff FLOW_THREADS=10 SIGNOFF_JOBS=10`, then `signoff run
+signoff/taberg_ce.toml --release --out build/signoff/release`; the
+flow's figures repeat at 10 threads.
 
 ## Use
 
