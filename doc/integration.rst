@@ -5,7 +5,9 @@ Taberg-CE is one flat hard block with one clock and one reset. The modem
 carries two instances, one per component carrier, and they share nothing.
 The port protocol is given in the Taberg-CE interface, and this note gives
 what the chip level must provide around the block. Figures name the run
-that measured them; route-3 is the final routed database.
+that measured them; route-3 is the final routed database, which run
+route-4 rebuilt byte for byte from a clean checkout of the release commit
+and on which release 1.0 signed off (release-3, SIGNOFF PASS).
 
 Outline and pins
 ----------------

@@ -460,7 +460,9 @@ area plus macro area over core area, and is fixed at RTL freeze.
        at the centre; in the final layout (run route-3) lanes 1 and 2 lie
        in the north-east beside the weight buffer, lane 0 in the
        south-east, and the filter's operand loader in the south-west
-       beside the low staging SRAM
+       beside the low staging SRAM. The lanes sit against the solver,
+       whose paths to them are the only lane paths that bind; the loader
+       has no functional path to a lane (make views-lanes)
    * - reorder
      - the two reorder SRAMs, stacked flush with the north and south core
        edges, pins facing west

@@ -149,6 +149,33 @@ Runs
      - 0
      - 0
      - 18,332 (cells)
+   * - route-4
+     - 7dc1773, pulled to fae4860 before sign-off (flow scripts of 444e716)
+     - make signoff from a clean clone: GDS, own checks, views, sign-off run SIGNOFF PASS; routed database identical to route-3's
+     - +2.8
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 22,241
+   * - release-3
+     - fae4860
+     - signoff run --release on route-4's build: SIGNOFF PASS, 29 checks pass (release 1.0)
+     - +2.8
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 18,332 (cells)
+   * - record-4
+     - fae4860
+     - --record on route-4's build: runs/signoff.csv written again, unchanged
+     - +2.8
+     - 0.0
+     - +1.0
+     -
+     -
+     - 18,332 (cells)
 
 Hold figures are at the fast corner, the others at the slow corner.
 
@@ -156,4 +183,5 @@ Hold figures are at the fast corner, the others at the slow corner.
 --record`` and holds the figures that the sign-off command's record check
 compares with later runs. It was renewed by run record-3 on route-3's
 database, since the RTL changes, the new repair margins and the closed
-timing moved the main figures beyond 2%.
+timing moved the main figures beyond 2%, and written again by run
+record-4 on route-4's build, with the same values.
