@@ -15,7 +15,7 @@ SCAN_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 SCAN_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: scan-shift scan-shift-fault shares shares-fault checks-database units-picture
+.PHONY: scan-shift scan-shift-fault scan-kernel-outside-reset shares shares-fault checks-database units-picture
 
 # the netlist is written again when the database or its path changes
 checks-database:
@@ -53,14 +53,32 @@ $(1)/obj/scan_shift_tb: $(2) $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v $(SCA
 endef
 $(eval $(call scan_build,$(SCAN_DIR),$(SCAN_DIR)/netlist.v))
 $(eval $(call scan_build,$(SCAN_DIR)/fault,$(SCAN_DIR)/fault/netlist.v))
+$(eval $(call scan_build,$(SCAN_DIR)/ungated,$(SCAN_DIR)/ungated/netlist.v))
+
+# The scan test follows the interface: shift inside a reset, the table
+# compared before any functional edge, then a second table sent and
+# compared. The edges after a shift may write the table, which the interface
+# allows; their count is printed.
 
 scan-shift: $(SCAN_DIR)/obj/scan_shift_tb $(SCAN_DIR)/chains.tsv
 	$(SCAN_DIR)/obj/scan_shift_tb +stimulus=$(SCAN_DIR)/stimulus.hex +response=$(SCAN_DIR)/response.txt \
 	  +cycles=$$(cat $(SCAN_DIR)/cycles.txt) > $(SCAN_DIR)/run.log 2>&1 || { tail -20 $(SCAN_DIR)/run.log; exit 1; }
 	python3 tests/scan/scan_chains.py check $(SCAN_DIR) $(SCAN_DIR)/response.txt | tee $(SCAN_DIR)/check.log
-	@grep '^kernel table' $(SCAN_DIR)/run.log
+	@grep -e '^kernel table' -e '^second kernel table' $(SCAN_DIR)/run.log
 	@grep -qx '[0-9]* passed, 0 failed' $(SCAN_DIR)/check.log
 	@grep -qx 'scan kernel: pass' $(SCAN_DIR)/run.log
+
+# Listed miss: a shift with rst_n high and one functional edge before the
+# reset, the comparison that route-5 failed with 1 of 256 words. The
+# interface promises no table after a scan test, so make signoff does not
+# run this; it stays as a target and fails where the word is written.
+scan-kernel-outside-reset: $(SCAN_DIR)/obj/scan_shift_tb
+	@mkdir -p $(SCAN_DIR)/outside
+	$(SCAN_DIR)/obj/scan_shift_tb +outside_reset +stimulus=$(SCAN_DIR)/stimulus.hex \
+	  +response=$(SCAN_DIR)/outside/response.txt +cycles=$$(cat $(SCAN_DIR)/cycles.txt) \
+	  > $(SCAN_DIR)/outside/run.log 2>&1 || { tail -20 $(SCAN_DIR)/outside/run.log; exit 1; }
+	@grep -e '^kernel table' -e '^scan kernel' $(SCAN_DIR)/outside/run.log
+	@grep -qx 'scan kernel outside reset: pass' $(SCAN_DIR)/outside/run.log
 
 # chain 3 loses a flop in a copy of the netlist; the shift must then fail
 # against the chains traced in the intact one
@@ -68,12 +86,23 @@ $(SCAN_DIR)/fault/netlist.v: $(SCAN_DIR)/netlist.v tests/scan/scan_chains.py
 	@mkdir -p $(SCAN_DIR)/fault
 	python3 tests/scan/scan_chains.py break $< $@ --chain 3
 
-scan-shift-fault: $(SCAN_DIR)/fault/obj/scan_shift_tb $(SCAN_DIR)/chains.tsv
+scan-shift-fault: $(SCAN_DIR)/fault/obj/scan_shift_tb $(SCAN_DIR)/ungated/obj/scan_shift_tb $(SCAN_DIR)/chains.tsv
 	$(SCAN_DIR)/fault/obj/scan_shift_tb +stimulus=$(SCAN_DIR)/stimulus.hex +response=$(SCAN_DIR)/fault/response.txt \
 	  +cycles=$$(cat $(SCAN_DIR)/cycles.txt) > $(SCAN_DIR)/fault/run.log 2>&1 || { tail -20 $(SCAN_DIR)/fault/run.log; exit 1; }
 	! python3 tests/scan/scan_chains.py check $(SCAN_DIR) $(SCAN_DIR)/fault/response.txt > $(SCAN_DIR)/fault/check.log
 	@grep '^FAIL' $(SCAN_DIR)/fault/check.log; tail -1 $(SCAN_DIR)/fault/check.log
 	@grep -q '^FAIL  chain 3:' $(SCAN_DIR)/fault/check.log && echo "scan shift fault run: failed as it must"
+	$(SCAN_DIR)/ungated/obj/scan_shift_tb +stimulus=$(SCAN_DIR)/stimulus.hex +response=$(SCAN_DIR)/ungated/response.txt \
+	  +cycles=$$(cat $(SCAN_DIR)/cycles.txt) > $(SCAN_DIR)/ungated/run.log 2>&1 || { tail -20 $(SCAN_DIR)/ungated/run.log; exit 1; }
+	@grep -e '^kernel table' -e '^scan kernel' $(SCAN_DIR)/ungated/run.log
+	@grep -q '^kernel table after shift: [1-9][0-9]* of 256 words differ' $(SCAN_DIR)/ungated/run.log \
+	  && grep -qx 'scan kernel: FAIL' $(SCAN_DIR)/ungated/run.log \
+	  && echo "scan kernel fault run (SRAM enabled in shift): failed as it must"
+
+# the kernel SRAM also enabled in every shift cycle, in a copy of the netlist
+$(SCAN_DIR)/ungated/netlist.v: $(SCAN_DIR)/netlist.v tests/scan/scan_chains.py
+	@mkdir -p $(SCAN_DIR)/ungated
+	python3 tests/scan/scan_chains.py ungate $< $@
 
 SHARES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT)"
 

@@ -408,6 +408,29 @@ def command_break(arguments):
     print(f"chain {arguments.chain}: SI of {victim} moved to {source}, skipping {flops[middle - 1]}")
 
 
+# the kernel SRAM's enable and write enable are ORed with scan_en in a copy
+# of the netlist, so that the SRAM also writes in every shift cycle
+def command_ungate(arguments):
+    text = Path(arguments.netlist).read_text()
+    instance = re.compile(r"(fakeram_256x64\s+\\u_sram_kernel\.u_ram\s+\()(.*?)(\);)", re.DOTALL)
+    match = instance.search(text)
+    if not match:
+        sys.exit("no instance u_sram_kernel.u_ram found")
+    gates = []
+
+    def ored(pin):
+        name = f"ungated_{pin.group(1)}"
+        gates.append(f" wire {name};\n OR2x2_ASAP7_75t_R {name}_or (.A({pin.group(2)}), .B(scan_en), .Y({name}));\n")
+        return f".{pin.group(1)}({name})"
+
+    pins, count = re.subn(r"\.(ce_in|we_in)\(\s*([^()]*?)\s*\)", ored, match.group(2))
+    if count != 2:
+        sys.exit(f"u_sram_kernel.u_ram: {count} of the pins ce_in and we_in found, expected 2")
+    Path(arguments.out).write_text(text[:match.start(1)] + "".join(gates) + " " + match.group(1) + pins
+                                   + text[match.end(2):])
+    print("u_sram_kernel.u_ram: ce_in and we_in ORed with scan_en")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -424,6 +447,10 @@ def main():
     command.add_argument("out")
     command.add_argument("--chain", type=int, default=3)
     command.set_defaults(run=command_break)
+    command = commands.add_parser("ungate")
+    command.add_argument("netlist")
+    command.add_argument("out")
+    command.set_defaults(run=command_ungate)
     arguments = parser.parse_args()
     sys.exit(arguments.run(arguments))
 
