@@ -288,9 +288,12 @@ then covered as below.
      - The reorder keeps the pair as one entry and the chain lengths within
        2 flops. ``make cts-check`` runs the target check and the scan
        flush on the tree stage's database.
-     - ``make cts-check`` in runs hold-1 and route-5 (the target check
-       and the shift through every chain pass in both; route-5's flush
-       fails its kernel-table comparison after the reset, a listed miss);
+     - ``make cts-check`` in runs hold-1, route-5 and route-6 (the target
+       check and the shift through every chain pass in each; route-5's
+       flush failed its kernel-table comparison after a shift outside a
+       reset, which asked for more than the interface promises, and the
+       flush now follows the interface's scan-test rule, the old sequence
+       kept as the listed miss ``make scan-kernel-outside-reset``);
        ``make cts-check-fault`` shows the target check failing on a copy
        whose pair was split
    * - A4

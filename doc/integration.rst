@@ -7,7 +7,9 @@ The port protocol is given in the Taberg-CE interface, and this note gives
 what the chip level must provide around the block. Figures name the run
 that measured them. route-5 is release 1.1's routed database, built by
 ``make signoff`` from a clean checkout of its frozen RTL (commit
-ae767b9). Release 1.0's final database was route-3, which route-4 rebuilt
+ae767b9); route-6, ``make signoff`` from a clean checkout of the release
+commit 095442c, rebuilt it byte for byte and signed it off (SIGNOFF PASS,
+and release-6 with the release bars). Release 1.0's final database was route-3, which route-4 rebuilt
 byte for byte and on which release 1.0 signed off (release-3, SIGNOFF
 PASS).
 

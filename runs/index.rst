@@ -230,6 +230,33 @@ Runs
      - 0
      - 0
      - 12,690 (cells)
+   * - route-6
+     - 095442c
+     - make signoff from a clean clone, ran on its own to the end (2 h 15 min): every own check passes, its sign-off run SIGNOFF PASS, 29 checks; database equal to route-5's (release 1.1)
+     - +9.2
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 12,690 (cells)
+   * - release-6
+     - 095442c
+     - signoff run --release on route-6's build: SIGNOFF PASS, 29 checks pass, none pending (release 1.1)
+     - +9.2
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 12,690 (cells)
+   * - record-6
+     - 095442c
+     - whole sign-off run with --record on route-6's build: SIGNOFF PASS, 28 checks; runs/signoff.csv written with record-5's 18 figures unchanged (release 1.1)
+     - +9.2
+     - 0.0
+     - +8.8
+     -
+     -
+     - 12,690 (cells)
 
 Hold figures are at the fast corner, the others at the slow corner.
 
@@ -239,4 +266,5 @@ compares with later runs. It was renewed by run record-3 on route-3's
 database, since the RTL changes, the new repair margins and the closed
 timing moved the main figures beyond 2%, and written again by run
 record-4 on route-4's build, with the same values. Run record-5 wrote it
-for release 1.1 from route-5's build.
+for release 1.1 from route-5's build, and record-6, a whole sign-off run
+with ``--record``, from route-6's build of the release commit.

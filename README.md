@@ -9,22 +9,18 @@ the estimates and each slot's time-interpolation weights to the
 equalizer. The block is hardened flat in ASAP7 at 850 MHz (clk_core,
 1.176 ns at SS, 0.63 V, 100 C) with six SRAM macros.
 
-![Final layout of run route-5 (release 1.1), standard cells coloured by unit](runs/route-5.png)
+![Final layout of release 1.1 (run route-5; route-6 rebuilt the same database), standard cells coloured by unit](runs/route-5.png)
 
 Release 1.0 (commit fae4860) is **signed off** (SIGNOFF PASS, runs
-route-4 and release-3). Release 1.1 recovers area with the function, the
-interface, the six macros, LANES=3 and every target of 1.0 kept. Its RTL
-was frozen at commit ae767b9, and run route-5, `make signoff
-FLOW_THREADS=10 SIGNOFF_JOBS=8` from a clean clone of that commit, built
-it to GDS in 55 minutes: 82,099 placed cells in place of 130,114, on a
-die of 28,348 um2 in place of 35,154. Its sign-off run passed every
-check but the register match, which found no partner for 48 register
-bits that synthesis removes. Those bits are now listed under
-`[[retimed]]` with the reason (commits e953a7f and 3727de6), and the
-release run on route-5's build with that list (run release-5) ended with
-**SIGNOFF PASS**, 29 checks. One own check fails: the scan flush's
-kernel-table comparison after the reset that follows the shift (see the
-open items).
+route-4 and release-3). Release 1.1 (commit 095442c) is **signed off**:
+it recovers area with the function, the interface, the six macros,
+LANES=3 and every target of 1.0 kept. Run route-6, `make signoff
+FLOW_THREADS=10 SIGNOFF_JOBS=8` from a clean clone of 095442c with an
+empty HOME, ran on its own to the end in 2 h 15 min, with every own check
+passing and its sign-off run ending **SIGNOFF PASS** (29 checks), and
+the release run on the same build (run release-6) ended **SIGNOFF
+PASS**. Release 1.1 has 82,099 placed cells in place of 130,114, on a die
+of 28,348 um2 in place of 35,154.
 
 ## RTL
 
@@ -45,106 +41,117 @@ candidate by candidate with its placed area, slack and power, is in
 
 Release 1.0's figures come from route-4 (`make signoff` from a clean
 clone, commit 7dc1773 pulled to fae4860) and release-3 (the release run
-on its build). Release 1.1's come from route-5 (`make signoff` from a
-clean clone of ae767b9, stopped by the scan flush, the remaining own
-checks, views and picture then made by hand in the same clone) and its
-sign-off run route5, with the record run record-5 for `runs/signoff.csv`.
+on its build). Release 1.1's come from route-6 (`make signoff` from a
+clean clone of 095442c, every step run by make) and release-6 (the
+release run on its build); route-6's synthesized netlist and final
+database equal those of route-5 (clean clone of ae767b9) byte for byte,
+so the figures that only route-5 measured (tree stage, hold buffers,
+synthesized area) hold for both. `runs/signoff.csv` is written by the
+record run record-6 on route-6's build.
 Figures that rest on the SRAM views are estimates, because those views
 exist only at the typical corner.
 
 | Target | Limit | 1.0 (run, commit) | 1.1 (run, commit) |
 |---|---|---|---|
-| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 (release-3, fae4860) | 335 (route-5, ae767b9) |
+| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 (release-3, fae4860) | 335 (route-6, 095442c) |
 | wake latency of the first beat after idle | at most 4 cycles | 2 (make bench, 859aa39) | 2 (make bench, 542a9e4) |
-| bench runs, RTL and both netlists | all pass | 12 of 12, each netlist from four start states (release-3, fae4860) | 12 of 12, each netlist from four start states (route-5, ae767b9) |
-| RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% (release-3) | 99.2% / 98.6% (route-5) |
-| mutants caught, all / control | 85% / 70% | 93.3% / 100% (release-3) | 90.0% / 95.0% (route-5); four survivors, each caught by `make bench` |
-| setup at SS, both modes, extracted | 0 ps | +2.8 ps (release-3) | +9.2 ps (route-5) |
-| hold at SS, TT and FF, both modes | 0 ps | +1.0 ps (release-3) | +8.8 ps at FF (route-5) |
-| port registers from the mean clock arrival | at most 58.8 ps | 56.6 ps (release-3) | 34.5 ps at SS, 291 port registers (route-5) |
-| clock-pin slew at typical | at most 60 ps | 44.0 ps (release-3) | 47.3 ps (route-5) |
-| Liberty slew, capacitance | Liberty limits | pass (release-3) | pass (route-5) |
-| equivalence, final netlist to synthesized | proved | pass (route-4) | pass (route-5) |
-| final netlist to RTL, registers | every register matched | pass (route-4) | pass with the registers that synthesis removes under `[[retimed]]` (release-5) |
-| routing, DRC, LVS | clean | pass (route-4) | pass, 0 router markers (route-5, DRC on the windows that the command draws) |
-| die area | at most 35,155 um2; 1.1 at most 28,349 um2 | 35,154 um2 (release-3) | 28,348 um2 (route-5) |
-| starting utilization of the flat synthesized netlist | 54% within a point | 54.20% (route-4) | 54.59% (route-5, `make shares`) |
-| synthesized cells | at most 150,000 (sign-off size check) | 102,701 (release-3) | 77,310 (route-5) |
+| bench runs, RTL and both netlists | all pass | 12 of 12, each netlist from four start states (release-3, fae4860) | 12 of 12, each netlist from four start states (route-6, 095442c) |
+| RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% (release-3) | 99.2% / 98.6% (route-6) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 100% (release-3) | 90.0% / 95.0% (route-6); four survivors, each caught by `make bench` |
+| setup at SS, both modes, extracted | 0 ps | +2.8 ps (release-3) | +9.2 ps (route-6) |
+| hold at SS, TT and FF, both modes | 0 ps | +1.0 ps (release-3) | +8.8 ps at FF (route-6) |
+| port registers from the mean clock arrival | at most 58.8 ps | 56.6 ps (release-3) | 34.5 ps at SS, 291 port registers (route-6) |
+| clock-pin slew at typical | at most 60 ps | 44.0 ps (release-3) | 47.3 ps (route-6) |
+| Liberty slew, capacitance | Liberty limits | pass (release-3) | pass (route-6) |
+| equivalence, final netlist to synthesized | proved | pass (route-4) | pass (route-6) |
+| final netlist to RTL, registers | every register matched | pass (route-4) | pass with the registers that synthesis removes under `[[retimed]]` (route-6, release-6) |
+| routing, DRC, LVS | clean | pass (route-4) | pass, 0 router markers (route-6, DRC on the windows that the command draws) |
+| die area | at most 35,155 um2; 1.1 at most 28,349 um2 | 35,154 um2 (release-3) | 28,348 um2 (route-6) |
+| starting utilization of the flat synthesized netlist | 54% within a point | 54.20% (route-4) | 54.59% (route-6, `make shares`) |
+| synthesized cells | at most 150,000 (sign-off size check) | 102,701 (release-3) | 77,310 (route-6) |
 | synthesized standard-cell area | 1.1: at least 20% below 14,369 um2 | 14,369 um2 (route-4) | 10,879 um2, 24.3% below (route-5, `flow/synth_area.py`) |
-| placed standard cells | 1.1: at most 90,000 | 130,114 (route-4) | 82,099 (route-5, `flow/count_cells.tcl`) |
+| placed standard cells | 1.1: at most 90,000 | 130,114 (route-4) | 82,099 (route-5, `flow/count_cells.tcl`; route-6 sign-off) |
 | hold buffers | 1.1: at most 5,000 | 24,482 (route-4) | 2,832 (route-5) |
-| flops behind clock gates | at least 90% | 99.2% (route-4) | 99.1% (route-5) |
-| SLVT share of cells | at most 35% | 0.5% (route-4) | 0.9% (route-5) |
-| scan shift through every chain | 8 chains pass | 8 of 8, kernel table kept (route-4) | 8 of 8 on the tree-stage and final databases; kernel table changed in 1 word after the reset (route-5), open |
-| static IR drop per rail | 3% | 1.18% (release-3, estimate) | 1.03% (route-5, estimate) |
-| sign-off power, 273-PRB window at TT | reported | 28.36 mW (release-3, estimate) | 26.14 mW (route-5, estimate) |
-| window power, standard cells, at TT | reported | idle 1.50, 68 PRB 4.29, 273 PRB 12.85 mW (route-4) | idle 1.21, 68 PRB 3.55, 273 PRB 10.66 mW (route-5, `make power`) |
-| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.4% (route-4) | 11.3% / 33.3% (route-5); 11.5% / 33.4% at the tree stage |
-| Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside (route-4) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-5, `make views-model-check`) |
+| flops behind clock gates | at least 90% | 99.2% (route-4) | 99.1% (route-6) |
+| SLVT share of cells | at most 35% | 0.5% (route-4) | 0.9% (route-6) |
+| scan shift through every chain | 8 chains pass | 8 of 8, kernel table kept (route-4) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift and a second table sent after the scan test's reset (route-6, 095442c) |
+| static IR drop per rail | 3% | 1.18% (release-3, estimate) | 1.03% (route-6, estimate) |
+| sign-off power, 273-PRB window at TT | reported | 28.36 mW (release-3, estimate) | 26.14 mW (route-6, estimate) |
+| window power, standard cells, at TT | reported | idle 1.50, 68 PRB 4.29, 273 PRB 12.85 mW (route-4) | idle 1.21, 68 PRB 3.55, 273 PRB 10.66 mW (route-6, `make power`) |
+| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.4% (route-4) | 11.3% / 33.3% (route-6); 11.5% / 33.4% at the tree stage (route-5) |
+| Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside (route-4) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-6, `make views-model-check`) |
 
-Open items and weaknesses of release 1.1:
+Open items and weaknesses of release 1.1 (none of them a failed check of
+`make signoff`):
 
-* The scan flush (`make scan-shift`, also run by `make cts-check`)
-  fails its kernel-table comparison after the reset: one of 256 words
-  differs on route-5's tree-stage and final databases (0 on 1.0's). A
-  trace of the check in a scratch copy shows the word written at the
-  first functional clock edge after `scan_en` falls, while `rst_n` is
-  still high: the check shifts with `rst_n` high and resets afterwards,
-  not inside a reset as the interface's scan-test rule asks. The
-  interface states that such edges run on shifted
-  state and can write the table, which must be sent again after a scan
-  test, so the check's expectation is stricter than the interface. The
-  check is left as it is and the miss stays listed; `make signoff` stops
-  there, and the remaining own checks, views and picture were made by
-  hand in the same clone.
-* The register match of route-5's sign-off run failed on 48 register bits
-  that synthesis removes (the lanes' sum rows, bits 36 to 41, ingress's
-  scaled noise sum, bits 0 to 8, and bit 15 of the reciprocal's seeds).
-  They are listed under `[[retimed]]`, so what they feed rests on the
-  check's random runs, not on a proof.
+* Listed miss `make scan-kernel-outside-reset`: a shift with `rst_n`
+  high, followed by one functional edge and then a reset, changes 1 of
+  256 kernel words on route-5's tree-stage and final databases (0 on
+  1.0's). This was the scan flush's comparison until commit 095442c, and
+  it stopped route-5's `make signoff`. The interface runs a scan test
+  inside a reset and lets the edges after a shift write the table, which
+  is sent again after a scan test, so the flush now follows that rule
+  (`runs/route-6.rst`, `doc/verification.rst`); the old sequence stays
+  as a target that fails, outside `make signoff`.
+* The register match lists 48 register bits that synthesis removes under
+  `[[retimed]]` (the lanes' sum rows, bits 36 to 41, ingress's scaled
+  noise sum, bits 0 to 8, and bit 15 of the reciprocal's seeds), so what
+  they feed rests on the check's random runs: 329 of 37,525 compare
+  points on 20,000 random cycles, not on a proof.
 * Four mutants survive the sign-off command's mutant check, which does
   not compile the design's probes: two on the root gate's enable, the
   staging gate's test enable and the staging SRAM's access enable. Each
   changes only power, and `make bench` catches each with an assertion
   bound inside the design (commit 542a9e4).
-* The bench now takes 24.6 s of simulation for the twelve runs (6.6 s in
-  1.0), under the sign-off command's 40 s, mostly for the lanes' explicit
+* The sign-off command's bench check measures 15.6 s of RTL simulation
+  in route-6 (25.4 and 26.2 s in route-5's runs beside other work on the
+  machine; 6.6 s in 1.0), under its 40 s, mostly for the lanes' explicit
   Booth rows.
 * The cell count stays above the plan's estimate of about 50,000 placed
   cells (82,099), the project's own row in `signoff/pending`.
 * The SRAM views exist only at the typical corner, so every figure
   through a macro is an estimate.
+* The own views-timing report puts the reset synchronizer's first stage
+  61.7 ps after the mean clock arrival of all registers at SS; the
+  sign-off command's port-register measure is 34.5 ps against 58.8
+  (`doc/integration.rst`).
+* The always-on clock branch still carries BUFx12f delay buffers that
+  the tree builder adds to balance it; the idle ratio passes without a
+  cut (11.3% against 15%).
 
 ## Release 1.1
 
-Release 1.1 is built from commit ae767b9, whose RTL is frozen. Later
-commits change no flow script or constraint, and one RTL loop, whose
-synthesis gives the same netlist byte for byte (49bd665). `make signoff`
-from a clean clone (run route-5) built the flow and stopped at the scan
-flush's kernel-table comparison, and the remaining own checks, views and
-picture were made in the same clone. `signoff run signoff/taberg_ce.toml
---release` on that build with the `[[retimed]]` list (run release-5)
-gave **SIGNOFF PASS**: 29 checks pass, none pending (`cell_count` is the
-project's own row). `--record` (run record-5) wrote `runs/signoff.csv`.
-Release 1.1 is not declared until `make signoff` ends on its own, which
-the scan flush below prevents.
+Release 1.1 is commit 095442c. Its RTL was frozen at ae767b9; the later
+commits change one RTL loop, whose synthesis gives the same netlist byte
+for byte (49bd665), the `[[retimed]]` list of the sign-off
+configuration, the scan flush and documents, and no flow script or
+constraint. `make signoff FLOW_THREADS=10 SIGNOFF_JOBS=8` from a clean
+clone of 095442c with an empty HOME (run route-6) ran on its own to the
+end in 8,091 s and exited 0: the flow to GDS in 56 minutes, the target
+check and scan flush on the tree stage's database, every own check with
+its failing case, the hand-off views with their checks, and its sign-off
+run, which ended **SIGNOFF PASS** (29 checks). `signoff run
+signoff/taberg_ce.toml --release` on the same build (run release-6)
+ended **SIGNOFF PASS**, none pending (`cell_count` is the project's own
+row), and `--record` on that build (run record-6) wrote
+`runs/signoff.csv`. route-6's synthesized netlist and final database
+equal route-5's byte for byte.
 
-Open items with their figures:
-
-* Scan flush: one of 256 kernel words differs after the reset that
-  follows the shift (route-5), so `make signoff` does not end on its own.
-* Register match: 48 removed register bits listed under `[[retimed]]`;
-  329 of 37,525 compare points rest on 20,000 random cycles.
-* Four mutant survivors in the sign-off check, caught by `make bench`.
-* 82,099 placed cells against the plan's estimate of about 50,000.
-* SRAM figures are estimates (typical views only).
+Open items with their figures: the listed miss
+`make scan-kernel-outside-reset` (1 of 256 words); 48 removed register
+bits under `[[retimed]]` (329 of 37,525 compare points on random
+cycles); four mutant survivors in the sign-off check, caught by `make
+bench`; 82,099 placed cells against the plan's estimate of about
+50,000; SRAM figures are estimates (typical views only). Later commits
+change documents and `runs/` only.
 
 The review cases of the release plan, A1 to A5, are answered in
-`doc/design_review.rst` and the runs hold-1, area-1 and route-5.
+`doc/design_review.rst` and the runs hold-1, area-1, route-5 and route-6.
 
-To rebuild: clone, link `build/` to an empty folder, run `make signoff
-FLOW_THREADS=10 SIGNOFF_JOBS=8` (it stops at the scan flush as above), and
-`signoff run signoff/taberg_ce.toml --release --out build/signoff/release`.
+To rebuild release 1.1: clone, check out commit 095442c, link `build/`
+to an empty folder, run `make signoff FLOW_THREADS=10 SIGNOFF_JOBS=8`,
+then `signoff run signoff/taberg_ce.toml --release --out
+build/signoff/release`.
 
 ## Release 1.0
 
@@ -171,8 +178,10 @@ with its internal assertions, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan target check,
 and the early sign-off run on the placed database, side by side with
-`make -j`. In a clean clone with an empty HOME it took 20.2 minutes at
-commit 49bd665 (release 1.1's outline) beside two sign-off runs, 20.6
+`make -j`. In a clean clone with an empty HOME it took 17.7 minutes at
+commit 095442c (release 1.1) with 4 flow threads and 3 sign-off jobs
+beside a sign-off run, 20.2 minutes at commit 49bd665 beside two
+sign-off runs, 20.6
 minutes at commit 6b69d1d with the machine to itself and 24.3 minutes at
 commit c9f2a54; global placement is the longest part. `.ci/run` installs the Debian packages and pytest that are
 missing. `make test` runs only the simulations. `make place` runs the
@@ -183,14 +192,16 @@ own checks (reset, scan shift, shares and power windows, each with its
 failing case), the hand-off views with their checks, the timing and
 known-risk reports, the unit picture and the sign-off command.
 `make views-lanes` reports where the MAC lanes sit against their
-neighbours, with the worst setup slack between them; it is not part of
+neighbours, with the worst setup slack between them, and `make
+scan-kernel-outside-reset` runs the listed miss above; neither is part of
 `make signoff`.
 
 The flow's results repeat at a fixed thread count: route-4 rebuilt
-route-3's routed database byte for byte at 10 threads. Release 1.1's
-flow to GDS took 55 minutes from a clean checkout at 10 threads (route-5;
-2.8 hours for release 1.0), of which 23 minutes in detailed routing; the
-own checks, views and sign-off run add about an hour.
+route-3's routed database byte for byte at 10 threads, and route-6
+route-5's. Release 1.1's `make signoff` took 2 h 15 min from a clean
+checkout at 10 threads (route-6): 56 minutes for the flow to GDS (2.8
+hours for release 1.0), of which 25 in detailed routing, and 79 for the
+own checks, views and the sign-off run.
 `flow/count_cells.tcl` counts a database's cells and its hold buffers by
 the pins that they serve, and `flow/synth_area.py` the synthesized
 standard cells and their area.
