@@ -27,7 +27,7 @@ VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VT="$(FLOW_VT) $(REPAIR_VT)" VIEWS
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_SESSION = $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/inputs flow/views/corner.tcl
 
-.PHONY: views views-check views-model-check views-model-check-fault views-check-fault views-timing views-risks views-lanes
+.PHONY: views views-check views-model-check views-model-check-fault views-check-fault views-timing views-risks views-lanes views-sram
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -178,3 +178,14 @@ $(VIEWS_DIR)/lanes.txt: flow/views/lanes.tcl flow/constraints/func.sdc $(VIEWS_S
 	@cat $@
 
 views-lanes: $(VIEWS_DIR)/lanes.txt
+
+# Each SRAM's read and write slack, setup and hold, one session a corner
+# (a report for the records, not part of make signoff)
+VIEWS_SRAM = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sram_$(corner).txt)
+
+$(VIEWS_DIR)/sram_%.txt: flow/views/sram.tcl flow/constraints/func.sdc $(VIEWS_SESSION)
+	$(call views_step,sram_$*,$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_RESULT=$@.new $(VIEWS_OPENROAD) flow/views/sram.tcl)
+	@mv $@.new $@
+	@cat $@
+
+views-sram: $(VIEWS_SRAM)

@@ -269,9 +269,11 @@ own checks (reset, scan shift, shares and power windows, each with its
 failing case), the hand-off views with their checks, the timing and
 known-risk reports, the unit picture and the sign-off command.
 `make views-lanes` reports where the MAC lanes sit against their
-neighbours, with the worst setup slack between them, and `make
-scan-kernel-outside-reset` runs the listed miss above; neither is part of
-`make signoff`. `make bench-slotdrop-1.0` runs the bench's slotdrop case
+neighbours, with the worst setup slack between them, `make views-sram`
+each SRAM's read and write setup and hold slack at SS, TT and FF (one
+session a corner; estimates, since the SRAM views are typical only), and
+`make scan-kernel-outside-reset` runs the listed miss above; none of the
+three is part of `make signoff`. `make bench-slotdrop-1.0` runs the bench's slotdrop case
 on release 1.0's RTL, where it must fail (`runs/function-4.rst`).
 
 The flow's results repeat at a fixed thread count: route-4 rebuilt
