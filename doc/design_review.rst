@@ -392,9 +392,12 @@ Nothing was run in either review. Each case was then covered as below.
        registers' mean arrival.
      - run record-7: hold +8.0 ps at FF, +16.8 ps at TT, +21.4 ps at SS
        in the functional mode and +9.6 ps at FF in shift; run route-7:
-       3,460 hold buffers by class, none fed by an SRAM output. The
-       per-bus SRAM slacks of ``make views-risks`` were not read for
-       this build
+       3,460 hold buffers by class, none fed by an SRAM output; run
+       route-8 (the same build from a clean checkout, ``make
+       views-sram``): SRAM read hold at least +79.5 ps at SS
+       (u_sram_staging.u_ram_low), +109.8 ps at TT and +121.0 ps at FF,
+       SRAM write hold at least +8.0 ps at FF, all estimates on the
+       typical-only SRAM views (``runs/route-8.rst``)
    * - C4
      - 0.85 mW is 29.6% below 1.208 mW.
      - minor

@@ -132,8 +132,9 @@ port budgets to hold.
      - 39.2 ps
      - route-5
 
-Release 1.2's tree (run record-7 on route-7's build, mean over every
-register) arrives at 532.0 ps at SS, 389.9 ps at TT and 311.8 ps at FF,
+Release 1.2's tree (run record-7 on route-7's build, read again by
+route-8's sign-off run on the same build from a clean checkout, mean over
+every register) arrives at 532.0 ps at SS, 389.9 ps at TT and 311.8 ps at FF,
 with the port registers within 34.4 ps of their own mean at SS and 90.7
 ps of clock skew. Its clock-pin slew is at most 47.9 ps at TT. The table
 above is release 1.1's.
@@ -220,7 +221,8 @@ in the 68-PRB window (2.721) and 16.335 mW at full load (9.413), with the
 macros' typical views (run route-7, ``make power``). The sign-off power
 check reads 24.90 mW for the 273-PRB window and the static drop is 1.32%
 of the supply (run record-7), both estimates. The two instances of a
-handset pay 2.59 mW between scheduled slots. The tables below are
+handset pay 2.59 mW between scheduled slots. route-8, the same build
+from a clean checkout, gives the same figures. The tables below are
 release 1.1's.
 
 Power was measured at TT on the routed database over 40,000-cycle windows

@@ -311,6 +311,24 @@ Runs
      - 0
      - 0
      -
+   * - route-8
+     - b0f7ea5
+     - make signoff in a clean clone, in one piece, release 1.2: every own check and SIGNOFF PASS, 29 checks, exit 0 after 9,766 s; databases equal route-7's byte for byte
+     - +8.0
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 82,642 (cells)
+   * - release-8
+     - route-8's build (b0f7ea5)
+     - signoff run --release: SIGNOFF PASS, 29 checks, none pending (release 1.2 signed off)
+     - +8.0
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     -
 
 Hold figures are at the fast corner, the others at the slow corner.
 

@@ -8,7 +8,8 @@ times on faults of the project's own scripts or targets, and each time the
 clone pulled the fix and ``make signoff`` went on. The stages whose
 inputs had not changed were kept by their content stamps, so the build is
 the one that a clean clone of the last commit would give at 10 threads,
-but it was not made in one piece.
+but it was not made in one piece. route-8 (``runs/route-8.rst``) later
+made it in one piece from a clean clone and equals it byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ the estimates and each slot's time-interpolation weights to the
 equalizer. The block is hardened flat in ASAP7 at 850 MHz (clk_core,
 1.176 ns at SS, 0.63 V, 100 C) with six SRAM macros.
 
-![Final layout of release 1.2 (run route-7), standard cells coloured by unit](runs/route-7.png)
+![Final layout of release 1.2 (runs route-7 and route-8, equal byte for byte), standard cells coloured by unit](runs/route-7.png)
 
 Release 1.1's final layout is `runs/route-5.png`.
 
@@ -24,16 +24,18 @@ the release run on the same build (run release-6) ended **SIGNOFF
 PASS**. Release 1.1 has 82,099 placed cells in place of 130,114, on a die
 of 28,348 um2 in place of 35,154.
 
-Release 1.2 recovers power with the function, the interface, the
-outline, the six macros, LANES=3 and every target of 1.1 kept. Its clock
-tree puts no delay in front of a clock gate and balances each gate's
-subtree behind the gate, so that the always-on branch carries almost no
-delay, and its leaves are sized for their load. On route-7's final
-database the standard cells take 0.519 mW in idle and 9.413 mW at full
-load at TT, against 1.208 and 10.66 mW in release 1.1. On that build
-`make signoff`'s sign-off run and the release run (release-7) ended
-SIGNOFF PASS, but release 1.2 is not yet declared signed off (section
-Release 1.2).
+Release 1.2 (commit b0f7ea5) is **signed off**: it recovers power with
+the function, the interface, the outline, the six macros, LANES=3 and
+every target of 1.1 kept. Its clock tree puts no delay in front of a
+clock gate and balances each gate's subtree behind the gate, so that the
+always-on branch carries almost no delay, and its leaves are sized for
+their load. Run route-8, `make signoff FLOW_THREADS=10 SIGNOFF_JOBS=8`
+from a clean clone of b0f7ea5 with an empty HOME, ran on its own to the
+end in 2 h 43 min, with every own check passing and its sign-off run
+ending **SIGNOFF PASS** (29 checks), and the release run on the same
+build (run release-8) ended **SIGNOFF PASS**. On its final database the
+standard cells take 0.519 mW in idle and 9.413 mW at full load at TT,
+against 1.208 and 10.66 mW in release 1.1.
 
 ## RTL
 
@@ -72,72 +74,74 @@ clean clone of 095442c, every step run by make) and release-6 (the
 release run on its build); route-6's synthesized netlist and final
 database equal those of route-5 (clean clone of ae767b9) byte for byte,
 so the figures that only route-5 measured (tree stage, hold buffers,
-synthesized area) hold for both. `runs/signoff.csv` is written by the
-record run record-6 on route-6's build.
+synthesized area) hold for both. Release 1.2's come from route-8
+(`make signoff` from a clean clone of b0f7ea5, every step run by make)
+and release-8 (the release run on its build); route-8's synthesized
+netlist and databases equal those of route-7 byte for byte, so the
+figures that only route-7 measured (synthesized area, cells and hold
+buffers by class) hold for both. `runs/signoff.csv` is written by the
+record run record-7 on route-7's build, and route-8's record check
+passed against it.
 Figures that rest on the SRAM views are estimates, because those views
 exist only at the typical corner.
 
 | Target | Limit | 1.0 (run, commit) | 1.1 (run, commit) | 1.2 (run, commit) |
 |---|---|---|---|---|
-| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 (release-3, fae4860) | 335 (route-6, 095442c) | 335 (CI, 582cbe4) |
-| wake latency of the first beat after idle | at most 4 cycles | 2 (make bench, 859aa39) | 2 (make bench, 542a9e4) | 2 (CI, 582cbe4) |
-| bench runs, RTL and both netlists | all pass | 12 of 12, each netlist from four start states (release-3, fae4860) | 12 of 12, each netlist from four start states (route-6, 095442c) | 12 of 12, each netlist from four start states (record-7) |
-| RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% (release-3) | 99.2% / 98.6% (route-6) | 99.2% / 98.6% (CI, 582cbe4) |
-| mutants caught, all / control | 85% / 70% | 93.3% / 100% (release-3) | 90.0% / 95.0% (route-6); four survivors, each caught by `make bench` | 86.7% / 95.0% (CI, 582cbe4); five survivors, each caught by `make bench` (the fifth by the probe of commit 3f883e2) |
-| setup at SS, both modes, extracted | 0 ps | +2.8 ps (release-3) | +9.2 ps (route-6) | +8.0 ps (record-7) |
-| hold at SS, TT and FF, both modes | 0 ps | +1.0 ps (release-3) | +8.8 ps at FF (route-6) | +8.0 ps at FF, +16.8 ps at TT, +21.4 ps at SS (record-7) |
-| port registers from the mean clock arrival | at most 58.8 ps | 56.6 ps (release-3) | 34.5 ps at SS, 291 port registers (route-6) | 34.4 ps at SS (record-7) |
-| clock-pin slew at typical | at most 60 ps | 44.0 ps (release-3) | 47.3 ps (route-6) | 47.9 ps (record-7) |
-| Liberty slew, capacitance | Liberty limits | pass (release-3) | pass (route-6) | pass (record-7) |
-| equivalence, final netlist to synthesized | proved | pass (route-4) | pass (route-6) | pass (record-7) |
-| final netlist to RTL, registers | every register matched | pass (route-4) | pass with the registers that synthesis removes under `[[retimed]]` (route-6, release-6) | pass, every point proved, no `[[retimed]]` table (record-7) |
-| routing, DRC, LVS | clean | pass (route-4) | pass, 0 router markers (route-6, DRC on the windows that the command draws) | pass, 0 router markers (route-7, record-7) |
-| die area | at most 35,155 um2; 1.1 at most 28,349 um2 | 35,154 um2 (release-3) | 28,348 um2 (route-6) | 28,348 um2 (route-7) |
-| starting utilization of the flat synthesized netlist | 54% within a point | 54.20% (route-4) | 54.59% (route-6, `make shares`) | 54.33% (route-7, `make shares`) |
-| synthesized cells | at most 150,000 (sign-off size check) | 102,701 (release-3) | 77,310 (route-6) | 77,042 (route-7) |
+| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 (release-3, fae4860) | 335 (route-6, 095442c) | 335 (CI, 04661a3) |
+| wake latency of the first beat after idle | at most 4 cycles | 2 (make bench, 859aa39) | 2 (make bench, 542a9e4) | 2 (CI, 04661a3) |
+| bench runs, RTL and both netlists | all pass | 12 of 12, each netlist from four start states (release-3, fae4860) | 12 of 12, each netlist from four start states (route-6, 095442c) | 12 of 12, each netlist from four start states (route-8, b0f7ea5) |
+| RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% (release-3) | 99.2% / 98.6% (route-6) | 99.2% / 98.6% (CI, 04661a3) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 100% (release-3) | 90.0% / 95.0% (route-6); four survivors, each caught by `make bench` | 86.7% / 95.0% (CI, 04661a3); five survivors, each caught by `make bench` (the fifth by the probe of commit 3f883e2) |
+| setup at SS, both modes, extracted | 0 ps | +2.8 ps (release-3) | +9.2 ps (route-6) | +8.0 ps (route-8, b0f7ea5) |
+| hold at SS, TT and FF, both modes | 0 ps | +1.0 ps (release-3) | +8.8 ps at FF (route-6) | +8.0 ps at FF, +16.8 ps at TT, +21.4 ps at SS (route-8, b0f7ea5) |
+| port registers from the mean clock arrival | at most 58.8 ps | 56.6 ps (release-3) | 34.5 ps at SS, 291 port registers (route-6) | 34.4 ps at SS (route-8, b0f7ea5) |
+| clock-pin slew at typical | at most 60 ps | 44.0 ps (release-3) | 47.3 ps (route-6) | 47.9 ps (route-8, b0f7ea5) |
+| Liberty slew, capacitance | Liberty limits | pass (release-3) | pass (route-6) | pass (route-8, b0f7ea5) |
+| equivalence, final netlist to synthesized | proved | pass (route-4) | pass (route-6) | pass (route-8, b0f7ea5) |
+| final netlist to RTL, registers | every register matched | pass (route-4) | pass with the registers that synthesis removes under `[[retimed]]` (route-6, release-6) | pass, every point proved, no `[[retimed]]` table (route-8, b0f7ea5) |
+| routing, DRC, LVS | clean | pass (route-4) | pass, 0 router markers (route-6, DRC on the windows that the command draws) | pass, 0 router markers (route-8, b0f7ea5) |
+| die area | at most 35,155 um2; 1.1 at most 28,349 um2 | 35,154 um2 (release-3) | 28,348 um2 (route-6) | 28,348 um2 (route-8, b0f7ea5) |
+| starting utilization of the flat synthesized netlist | 54% within a point | 54.20% (route-4) | 54.59% (route-6, `make shares`) | 54.33% (route-8, b0f7ea5, `make shares`) |
+| synthesized cells | at most 150,000 (sign-off size check) | 102,701 (release-3) | 77,310 (route-6) | 77,042 (route-8, b0f7ea5) |
 | synthesized standard-cell area | 1.1: at least 20% below 14,369 um2 | 14,369 um2 (route-4) | 10,879 um2, 24.3% below (route-5, `flow/synth_area.py`) | 10,809 um2, 24.8% below (route-7, `flow/synth_area.py`) |
-| placed standard cells | 1.1: at most 90,000 | 130,114 (route-4) | 82,099 (route-5, `flow/count_cells.tcl`; route-6 sign-off) | 82,642 (route-7, `flow/count_cells.tcl`) |
-| hold buffers | 1.1: at most 5,000 | 24,482 (route-4) | 2,832 (route-5) | 3,460 (route-7) |
-| flops behind clock gates | at least 90% | 99.2% (route-4) | 99.1% (route-6) | 99.1% (route-7) |
-| SLVT share of cells | at most 35% | 0.5% (route-4) | 0.9% (route-6) | 0.5% (route-7) |
-| scan shift through every chain | 8 chains pass | 8 of 8, kernel table kept (route-4) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift and a second table sent after the scan test's reset (route-6, 095442c) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift, and a second table sent after the scan test's reset (route-7) |
-| static IR drop per rail | 3% | 1.18% (release-3, estimate) | 1.03% (route-6, estimate) | 1.32% (record-7, estimate) |
-| sign-off power, 273-PRB window at TT | reported | 28.36 mW (release-3, estimate) | 26.14 mW (route-6, estimate) | 24.90 mW (record-7, estimate) |
-| window power, standard cells, at TT | reported | idle 1.50, 68 PRB 4.29, 273 PRB 12.85 mW (route-4) | idle 1.21, 68 PRB 3.55, 273 PRB 10.66 mW (route-6, `make power`) | idle 0.52, 68 PRB 2.72, 273 PRB 9.41 mW (route-7, `make power`) |
-| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.4% (route-4) | 11.3% / 33.3% (route-6); 11.5% / 33.4% at the tree stage (route-5) | 5.5% / 28.9% (route-7); 5.6% / 29.0% at the tree stage |
-| Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside (route-4) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-6, `make views-model-check`) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-7, `make views-model-check`) |
-| standard-cell power at full load, final database at TT | 1.2: at most 9.59 mW | - | 10.66 mW (route-6) | 9.41 mW (route-7) |
-| standard-cell power in idle, final database at TT | 1.2: at most 0.846 mW | - | 1.208 mW (route-6) | 0.519 mW (route-7) |
+| placed standard cells | 1.1: at most 90,000 | 130,114 (route-4) | 82,099 (route-5, `flow/count_cells.tcl`; route-6 sign-off) | 82,642 (route-7, `flow/count_cells.tcl`; route-8 sign-off) |
+| hold buffers | 1.1: at most 5,000 | 24,482 (route-4) | 2,832 (route-5) | 3,460 (route-7; route-8's database is the same byte for byte) |
+| flops behind clock gates | at least 90% | 99.2% (route-4) | 99.1% (route-6) | 99.1% (route-8, b0f7ea5) |
+| SLVT share of cells | at most 35% | 0.5% (route-4) | 0.9% (route-6) | 0.5% (route-8, b0f7ea5) |
+| scan shift through every chain | 8 chains pass | 8 of 8, kernel table kept (route-4) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift and a second table sent after the scan test's reset (route-6, 095442c) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift, and a second table sent after the scan test's reset (route-8, b0f7ea5) |
+| static IR drop per rail | 3% | 1.18% (release-3, estimate) | 1.03% (route-6, estimate) | 1.32% (route-8, b0f7ea5, estimate) |
+| sign-off power, 273-PRB window at TT | reported | 28.36 mW (release-3, estimate) | 26.14 mW (route-6, estimate) | 24.90 mW (route-8, b0f7ea5, estimate) |
+| window power, standard cells, at TT | reported | idle 1.50, 68 PRB 4.29, 273 PRB 12.85 mW (route-4) | idle 1.21, 68 PRB 3.55, 273 PRB 10.66 mW (route-6, `make power`) | idle 0.52, 68 PRB 2.72, 273 PRB 9.41 mW (route-8, b0f7ea5, `make power`) |
+| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.4% (route-4) | 11.3% / 33.3% (route-6); 11.5% / 33.4% at the tree stage (route-5) | 5.5% / 28.9% (route-8, b0f7ea5); 5.6% / 29.0% at the tree stage |
+| Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside (route-4) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-6, `make views-model-check`) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-8, b0f7ea5, `make views-model-check`) |
+| standard-cell power at full load, final database at TT | 1.2: at most 9.59 mW | - | 10.66 mW (route-6) | 9.41 mW (route-8, b0f7ea5) |
+| standard-cell power in idle, final database at TT | 1.2: at most 0.846 mW | - | 1.208 mW (route-6) | 0.519 mW (route-8, b0f7ea5) |
 
 ## Release 1.2
 
-Release 1.2 is built from commit 582cbe4 (RTL freeze) with the flow of
-commit 097553f. Run route-7, `make signoff FLOW_THREADS=10
-SIGNOFF_JOBS=8` in a clean clone of 582cbe4 with an empty HOME, stopped
-five times on faults of the project's own scripts (the tree's trunk
-sized down, an escaped net name in the scan flush's fault copy, routed
-clock leaves over the slew limit, the shares fault copy on a dont-touch
-cell, supply pins of the dont-touch SRAM clock buffers,
-`runs/route-7.rst`); each time the clone pulled the fix
-and `make signoff` went on, keeping the stages whose inputs had not
-changed by their content stamps. Every own check passed with its failing case: the target check and
-scan flush on the tree stage's database, the four-state reset, scan shift
-and kernel table, the shares and the power windows on the final database.
-The hand-off views passed their checks (0 of 430 arcs outside 2 ps at SS,
-TT and FF). A whole sign-off run with `--record` on the same build (run
-record-7) ended **SIGNOFF PASS** with 28 checks and wrote
-`runs/signoff.csv`. `make signoff` then ended with exit 0, its own
-sign-off run **SIGNOFF PASS** with 29 checks, the record among them, and
+Release 1.2 is commit b0f7ea5: the RTL frozen at 582cbe4, the flow of
+097553f and `runs/signoff.csv` written by record-7. `make signoff
+FLOW_THREADS=10 SIGNOFF_JOBS=8` from a clean clone of b0f7ea5 with an
+empty HOME (run route-8) ran on its own to the end in 9,766 s and exited
+0: the flow to GDS in 85 minutes, the target check and scan flush on the
+tree stage's database, every own check with its failing case (the
+four-state reset, scan shift with the kernel table kept, the shares and
+the power windows on the final database), the hand-off views with their
+checks (0 of 430 arcs outside 2 ps at SS, TT and FF), and its sign-off
+run, which ended **SIGNOFF PASS** (29 checks, the record among them).
 `signoff run signoff/taberg_ce.toml --release` on the same build (run
-release-7) ended **SIGNOFF PASS**, 29 checks, none pending. Release 1.2
-is not yet declared signed off, because its `make signoff` did not run
-in one piece from a clean checkout of one commit.
+release-8) ended **SIGNOFF PASS**, none pending (`cell_count` is the
+project's own row). route-8 rebuilt the database of route-7, which had
+reached the same verdict only through five pulled fixes
+(`runs/route-7.rst`), byte for byte (`runs/route-8.rst`).
 
-Open items of release 1.2:
+Later commits change documents, `runs/` and the report target `make
+views-sram` (outside `make signoff`), and no flow script, constraint,
+RTL or sign-off file.
 
-* `make signoff` has not yet run in one piece from a clean checkout of
-  the last flow commit (097553f) with `runs/signoff.csv` of record-7;
-  route-7 reached SIGNOFF PASS only through the pulled fixes above.
+Open items of release 1.2, with their figures (none of them a failed
+check of `make signoff`):
+
 * Five mutants survive the sign-off command's mutant check (86.7% of all
   against 85%); each is caught by `make bench`, the fifth, in ingress's
   Booth-row squares, by the probe of commit 3f883e2.
@@ -145,13 +149,25 @@ Open items of release 1.2:
   leaves the trunk; the always-on side of each carries no delay cell, and
   both cost 0.001 mW in idle (`runs/tree-1.rst`).
 * Clock leaves whose routed wires slow their clock pins are raised in
-  the ECO (29 in route-7), since the tree stage sizes them on estimated
-  wires.
+  the ECO (29 in route-7 and route-8), since the tree stage sizes them on
+  estimated wires.
 * The listed miss `make scan-kernel-outside-reset` of release 1.1 stays.
 * 82,642 placed cells against the plan's corrected estimate of about
   80,000 and the limit of 90,000.
 * The SRAM views are typical only, so every figure through a macro is an
-  estimate.
+  estimate: the block's worst hold, +8.0 ps at FF, is the staging SRAM's
+  chip enable against the view's 50 ps hold, and the worst SRAM read hold
+  at SS is +79.5 ps (`make views-sram`, `runs/route-8.rst`).
+
+The review cases of the release plan, B1 to B3 and C1 to C5, are
+answered in `doc/design_review.rst` and the runs power-1, function-4,
+tree-1, route-7 and route-8.
+
+To rebuild release 1.2: clone, check out commit b0f7ea5, link `build/`
+to an empty folder, run `make signoff FLOW_THREADS=10 SIGNOFF_JOBS=8`,
+then `signoff run signoff/taberg_ce.toml --release --out
+build/signoff/release`; the flow's results repeat exactly at 10 threads
+(route-8 against route-7).
 
 Open items and weaknesses of release 1.1 (none of them a failed check of
 `make signoff`):
@@ -277,11 +293,14 @@ three is part of `make signoff`. `make bench-slotdrop-1.0` runs the bench's slot
 on release 1.0's RTL, where it must fail (`runs/function-4.rst`).
 
 The flow's results repeat at a fixed thread count: route-4 rebuilt
-route-3's routed database byte for byte at 10 threads, and route-6
-route-5's. Release 1.1's `make signoff` took 2 h 15 min from a clean
-checkout at 10 threads (route-6): 56 minutes for the flow to GDS (2.8
-hours for release 1.0), of which 25 in detailed routing, and 79 for the
-own checks, views and the sign-off run.
+route-3's routed database byte for byte at 10 threads, route-6
+route-5's, and route-8 route-7's. Release 1.1's `make signoff` took 2 h
+15 min from a clean checkout at 10 threads (route-6): 56 minutes for the
+flow to GDS (2.8 hours for release 1.0), of which 25 in detailed
+routing, and 79 for the own checks, views and the sign-off run. Release
+1.2's took 2 h 43 min (route-8): 85 minutes to GDS, of which 23 in
+detailed routing and 25 in the ECO, which routes every signal net again
+once it raises clock leaves, and 78 for the rest.
 `flow/count_cells.tcl` counts a database's cells and its hold buffers by
 the pins that they serve, and `flow/synth_area.py` the synthesized
 standard cells and their area. `make power-breakdown` splits the power
