@@ -103,9 +103,9 @@ exist only at the typical corner.
 | die area | at most 35,155 um2; 1.1 at most 28,349 um2 | 35,154 um2 (release-3) | 28,348 um2 (route-6) | 28,348 um2 (route-8, b0f7ea5) |
 | starting utilization of the flat synthesized netlist | 54% within a point | 54.20% (route-4) | 54.59% (route-6, `make shares`) | 54.33% (route-8, b0f7ea5, `make shares`) |
 | synthesized cells | at most 150,000 (sign-off size check) | 102,701 (release-3) | 77,310 (route-6) | 77,042 (route-8, b0f7ea5) |
-| synthesized standard-cell area | 1.1: at least 20% below 14,369 um2 | 14,369 um2 (route-4) | 10,879 um2, 24.3% below (route-5, `flow/synth_area.py`) | 10,809 um2, 24.8% below (route-7, `flow/synth_area.py`) |
-| placed standard cells | 1.1: at most 90,000 | 130,114 (route-4) | 82,099 (route-5, `flow/count_cells.tcl`; route-6 sign-off) | 82,642 (route-7, `flow/count_cells.tcl`; route-8 sign-off) |
-| hold buffers | 1.1: at most 5,000 | 24,482 (route-4) | 2,832 (route-5) | 3,460 (route-7; route-8's database is the same byte for byte) |
+| synthesized standard-cell area | 1.1: at least 20% below 14,369 um2 | 14,369 um2 (route-4) | 10,879 um2, 24.3% below (route-5, `flow/synth_area.py`) | 10,809 um2, 24.8% below (route-7, `flow/synth_area.py`, on the synthesized netlist that route-8 rebuilt byte for byte from b0f7ea5) |
+| placed standard cells | 1.1: at most 90,000 | 130,114 (route-4) | 82,099 (route-5, `flow/count_cells.tcl`; route-6 sign-off) | 82,642 (route-7, `flow/count_cells.tcl`; route-8, b0f7ea5, sign-off) |
+| hold buffers | 1.1: at most 5,000 | 24,482 (route-4) | 2,832 (route-5) | 3,460 (route-7, `flow/count_cells.tcl`, on the database that route-8 rebuilt byte for byte from b0f7ea5) |
 | flops behind clock gates | at least 90% | 99.2% (route-4) | 99.1% (route-6) | 99.1% (route-8, b0f7ea5) |
 | SLVT share of cells | at most 35% | 0.5% (route-4) | 0.9% (route-6) | 0.5% (route-8, b0f7ea5) |
 | scan shift through every chain | 8 chains pass | 8 of 8, kernel table kept (route-4) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift and a second table sent after the scan test's reset (route-6, 095442c) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift, and a second table sent after the scan test's reset (route-8, b0f7ea5) |
