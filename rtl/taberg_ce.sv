@@ -135,8 +135,9 @@ module taberg_ce
   // reset and root clock
   tce_reset_sync u_reset_sync (
     .clk   (clk_core),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .rst_n        (rst_n),
+    .rst          (rst),
+    .credit_clear (dm_credit_clear)
   );
 
   tce_clock_ctrl u_clock_ctrl (
@@ -155,13 +156,13 @@ module taberg_ce
   tce_ingress u_ingress (
     .clk              (clk_core),
     .rst              (rst),
+    .credit_clear     (dm_credit_clear),
     .dm_valid         (dm_valid),
     .dm_data          (dm_data),
     .dm_cfg           (dm_cfg),
     .dm_last          (dm_last),
     .dm_credit        (dm_credit),
     .dm_slot_credit   (dm_slot_credit),
-    .dm_credit_clear  (dm_credit_clear),
     .stg_wr_en        (stg_wr_en),
     .stg_wr_addr      (stg_wr_addr),
     .stg_wr_data      (stg_wr_data),

@@ -3,6 +3,7 @@ module tce_ingress
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    credit_clear,
 
   input  logic                    dm_valid,
   input  logic [127:0]            dm_data,
@@ -10,7 +11,6 @@ module tce_ingress
   input  logic                    dm_last,
   output logic                    dm_credit,
   output logic                    dm_slot_credit,
-  output logic                    dm_credit_clear,
 
   output logic                    stg_wr_en,
   output logic [7:0]              stg_wr_addr,
@@ -124,7 +124,7 @@ module tce_ingress
     if (rst)
       in_valid_q <= 1'b0;
     else
-      in_valid_q <= dm_valid & ~dm_credit_clear;
+      in_valid_q <= dm_valid & ~credit_clear;
   end
 
   always_ff @(posedge clk) begin
@@ -171,6 +171,8 @@ module tce_ingress
   logic [3:0]  packet_type;
   logic        slot_first;
   logic        slot_credit_ok;
+  logic [1:0]  slot_held;
+  logic        slot_returned;
   logic        slot_fields_bad;
   logic        slot_beat;
   logic        slot_accept;
@@ -190,7 +192,7 @@ module tce_ingress
   assign packet_type = in_data_q[3:0];
 
   assign slot_first = packet_first & (packet_type == PKT_SLOT);
-  assign slot_credit_ok = ~slot_loaded[write_bank];
+  assign slot_credit_ok = slot_held != 2'd0;
   assign kernel_first = packet_first & (packet_type == PKT_KERNEL);
   assign unknown_first = packet_first & (packet_type != PKT_SLOT) & (packet_type != PKT_KERNEL);
 
@@ -293,14 +295,11 @@ module tce_ingress
   end
 
   // kernel memory port
+  // no reset, so that the write of a beat taken just before the reset
+  // still reaches the table, which a reset keeps
   always_ff @(posedge clk) begin
-    if (rst) begin
-      krn_ce <= 1'b0;
-      krn_we <= 1'b0;
-    end else begin
-      krn_ce <= kernel_write | kernel_read;
-      krn_we <= kernel_write;
-    end
+    krn_ce <= kernel_write | kernel_read;
+    krn_we <= kernel_write;
   end
 
   logic [1:0][4:0] write_class;
@@ -1038,14 +1037,10 @@ module tce_ingress
   logic       slot_next;
 
   always_ff @(posedge clk) begin
-    dm_credit_clear <= rst;
-  end
-
-  always_ff @(posedge clk) begin
     if (rst)
       clear_delay <= 1'b1;
     else
-      clear_delay <= dm_credit_clear;
+      clear_delay <= credit_clear;
   end
 
   assign credit_permit = ~clear_delay;
@@ -1064,6 +1059,18 @@ module tce_ingress
       slot_owed <= slot_owed + 2'(bank_free[0]) + 2'(bank_free[1]) + 2'(slot_discard) - 2'(slot_next);
       dm_credit <= credit_next;
       dm_slot_credit <= slot_next;
+    end
+  end
+
+  // slot credits that the demapper holds, each from the cycle after its
+  // pulse, as the demapper counts them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_returned <= 1'b0;
+      slot_held <= 2'd0;
+    end else begin
+      slot_returned <= dm_slot_credit;
+      slot_held <= slot_held + 2'(slot_returned) - 2'(slot_load);
     end
   end
 

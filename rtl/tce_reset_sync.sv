@@ -1,7 +1,8 @@
 module tce_reset_sync (
   input  logic  clk,
   input  logic  rst_n,
-  output logic  rst
+  output logic  rst,
+  output logic  credit_clear
 );
 
   // the stretch ends 16 edges after rst_n is first sampled high, two of
@@ -31,6 +32,16 @@ module tce_reset_sync (
       rst <= 1'b1;
     end else if (count_q == COUNT_LAST) begin
       rst <= 1'b0;
+    end
+  end
+
+  // dm_credit_clear rises with the internal reset, so that no beat is taken
+  // while the logic behind the port is in reset, and falls an edge after it
+  always_ff @(posedge clk) begin
+    if (!sync_q[1]) begin
+      credit_clear <= 1'b1;
+    end else begin
+      credit_clear <= rst;
     end
   end
 
