@@ -16,15 +16,12 @@ foreach line [split $log \n] {
   }
 }
 
-# every endpoint constrained, in the functional mode; in shift mode OpenSTA
-# passes no edge through a clock gate whose test enable is held at 1
-if {$mode eq "func"} {
-  utl::teeStringBegin
-  check_setup -verbose
-  set log [string trim [utl::teeStringEnd]]
-  if {$log ne ""} {
-    lappend failures "check_setup: [lindex [split $log \n] 0]"
-  }
+# every endpoint constrained
+utl::teeStringBegin
+check_setup -verbose
+set log [string trim [utl::teeStringEnd]]
+if {$log ne ""} {
+  lappend failures "check_setup: [lindex [split $log \n] 0]"
 }
 
 # macros inside the core, on the placement grid and apart

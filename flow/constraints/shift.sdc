@@ -16,9 +16,8 @@ set_timing_derate -net_delay -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
-# scan shift holds scan_en high, so every flop takes its scan input and
-# every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its net to every scan enable and clock
+# gate test enable is timed from the tester like any other input
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
