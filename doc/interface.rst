@@ -52,7 +52,7 @@ Ports
    * - dm_credit_clear
      - out
      - 1
-     - High from reset until the credits are returned anew
+     - High while the internal reset lasts (see Reset and credit clear)
    * - eq_tvalid
      - out
      - 1
@@ -108,10 +108,11 @@ The block holds 192 beat credits, one for each row of the pilot staging
 memory (16 PRBs of 12 beats). The demapper keeps a count of the credits
 that it holds. It may assert ``dm_valid`` only while its count is above
 zero, and it decrements the count for every beat. It increments the count
-in every cycle in which ``dm_credit`` is high. A beat is sent only while a
-credit is held, and the demapper may pause (``dm_valid`` low) for any number
-of cycles between any two beats of any packet or DMRS symbol. No packet
-needs to be sent without gaps. A 273-PRB symbol (3,276 beats) and a full
+in every cycle in which ``dm_credit`` is high. A credit returned on
+``dm_credit`` or ``dm_slot_credit`` can be spent from the next cycle on.
+A beat is sent only while a credit is held, and the demapper may pause
+(``dm_valid`` low) for any number of cycles between any two beats of any
+packet or DMRS symbol. No packet needs to be sent without gaps. A 273-PRB symbol (3,276 beats) and a full
 kernel packet (257 beats) are longer than the 192 credits, so the demapper
 must pause inside them whenever its count reaches zero.
 
@@ -141,7 +142,9 @@ for each slot packet. A slot credit is returned, by a one-cycle pulse on
 * the filter has finished the last PRB of a slot and its bank is free;
 * a slot packet that was sent with a credit is discarded (see Protocol
   errors). The pulse follows in the third cycle after the beat on which
-  the fault is seen, unless it is queued behind other slot credits.
+  the fault is seen, unless it is queued behind other slot credits. The
+  fault is seen on the packet's last beat, or on its 16th beat if that
+  beat does not end it.
 
 A slot packet sent without a credit returns nothing. Outside reset, the
 demapper's slot credits, the slot credits that the block owes (queued or
@@ -151,8 +154,10 @@ holds a credit add up to two in every cycle.
 Reset and credit clear
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``dm_credit_clear`` rises at most 4 cycles after ``rst_n`` is sampled low
-and stays high until the internal reset ends. While it is high, the
+``dm_credit_clear`` rises with the internal reset, at most 3 cycles after
+``rst_n`` is sampled low, and stays high until the internal reset ends.
+Every beat sent while it is low is taken, so a kernel packet whose last
+beat was sent before it rose is written in full. While it is high, the
 demapper sets both of its counts to zero, abandons the packet or DMRS
 symbol that it was sending, and sends nothing. Its next beat must be the
 first beat of a configuration packet, and pilots may follow only after a
@@ -298,9 +303,10 @@ Kernel packet
 ^^^^^^^^^^^^^
 
 Beat 0 carries the type in bits 3:0 and the first kernel address in bits
-11:4. Each following beat carries one 64-bit kernel word in bits 63:0,
-written at the next address, wrapping from 255 to 0. Bits 127:64 are
-ignored. Kernel words are written at the full beat rate.
+11:4. Bits 127:12 of beat 0 are ignored. Each following beat carries one
+64-bit kernel word in bits 63:0, written at the next address, wrapping
+from 255 to 0. Bits 127:64 are ignored. Kernel words are written at the
+full beat rate.
 
 Kernel word ``8c + q`` holds lags ``2q`` and ``2q+1`` of class ``c``, with
 lag ``2q`` in bits 31:0 and lag ``2q+1`` in bits 63:32, each as I in the
@@ -341,7 +347,7 @@ Protocol errors
 ~~~~~~~~~~~~~~~
 
 These are counted in an 8-bit saturating counter that the slot header
-reports.
+reports. A packet counts once, however many faults it has.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +372,9 @@ reports.
    * - ``dm_valid`` while ``dm_credit_clear`` is high
      - ignored and not counted
 
-A discarded beat returns its credit. Beats beyond the demapper's credits
-are outside the protocol and their outcome is undefined.
+A slot is in progress from the last beat of its accepted slot packet to
+its last pilot. A discarded beat returns its credit. Beats beyond the
+demapper's credits are outside the protocol and their outcome is undefined.
 
 Equalizer stream
 ----------------
@@ -435,8 +442,8 @@ per beat.
      - slot sequence number, counting accepted slot packets from 0 after
        reset, modulo 256
    * - 52:45
-     - protocol error count, as it stood when the slot packet's first beat
-       was sampled
+     - protocol errors of every beat sampled before the slot packet's
+       first beat
    * - 127:53
      - zero
 

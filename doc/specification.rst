@@ -105,8 +105,11 @@ packet takes a free bank, which the slot credit guarantees, and each
 staged PRB carries its bank bit, so the solver and filter switch banks at
 the first PRB of a new slot. A bank is freed when the filter has finished
 the slot's last PRB, and a slot credit is then returned. A slot packet that
-took a credit and is discarded for its length or fields returns the credit
-at once, since its bank was never loaded.
+took a credit and is discarded for its length or fields returns the credit,
+since its bank was never loaded. Ingress counts the slot credits that the
+demapper holds as the demapper does, each from the cycle after its pulse
+on ``dm_slot_credit``, and takes a slot packet as credited only while that
+count is above zero.
 
 The slot parameters are registers in tce_ingress. The kernel words and
 lags of bank b are kept in staging rows ``192 + 32b`` onwards, which the
@@ -516,7 +519,10 @@ of the flops are behind clock gates.
 ASAP7 scan flops have no asynchronous reset, so every register is reset
 synchronously from the output of tce_reset_sync. The synchronizer has two
 stages, and the stretch counter holds the internal reset for 16 cycles
-after the second stage sees rst_n high. Full scan uses 8 chains, stitched
+after the second stage sees rst_n high. ``dm_credit_clear`` is a register
+of tce_reset_sync that rises with the internal reset and falls an edge
+after it. The kernel memory's enables have no reset, so the write of a
+beat taken before the reset completes. Full scan uses 8 chains, stitched
 by location after global placement and ordered again by clock leaf once
 the tree is built, with the synchronizer's two stages adjacent and the
 chain lengths within 2 flops. The clock gates' test enable is scan_en,
