@@ -29,8 +29,10 @@ bench_args_mixed1 := +test=mixed1 +seed=10
 bench_args_mixed3 := +test=mixed3 +seed=12
 
 # directed runs of make bench alone, outside the sign-off command's list
-BENCH_EXTRA_RUNS := slotdrop
+BENCH_EXTRA_RUNS := slotdrop slotcredit clearkernel
 bench_args_slotdrop := +test=slotdrop +seed=13
+bench_args_slotcredit := +test=slotcredit +seed=14
+bench_args_clearkernel := +test=clearkernel +seed=15
 
 .PHONY: bench bench-build bench-cases $(addprefix bench-,$(BENCH_RUNS) $(BENCH_EXTRA_RUNS))
 
@@ -85,3 +87,24 @@ bench-slotdrop-1.0:
 	  echo "bench slotdrop on $(BENCH_OLD_COMMIT): passed, but it must fail"; exit 1; \
 	fi
 	@grep -q '^BENCH FAIL slotdrop' $(BENCH_OLD_DIR)/slotdrop.log && echo "bench slotdrop on $(BENCH_OLD_COMMIT): failed as it must"
+
+# slotcredit and clearkernel on release 1.2's RTL, also built without the
+# probes, must both fail
+BENCH_1V2_COMMIT := b0f7ea5
+BENCH_1V2_DIR := build/bench_$(BENCH_1V2_COMMIT)
+BENCH_1V2_RUNS := slotcredit clearkernel
+
+.PHONY: bench-credit-1.2
+
+bench-credit-1.2:
+	rm -rf $(BENCH_1V2_DIR)
+	mkdir -p $(BENCH_1V2_DIR)/src
+	set -o pipefail; git archive $(BENCH_1V2_COMMIT) rtl | tar -x -C $(BENCH_1V2_DIR)/src
+	@for run in $(BENCH_1V2_RUNS); do \
+	  if $(MAKE) --no-print-directory BENCH_DIR=$(BENCH_1V2_DIR) BENCH_PROBES= \
+	      BENCH_RTL="$$(sed 's|^|$(BENCH_1V2_DIR)/src/|' $(BENCH_1V2_DIR)/src/rtl/files.f | tr '\n' ' ')" bench-$$run; then \
+	    echo "bench $$run on $(BENCH_1V2_COMMIT): passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^BENCH FAIL $$run" $(BENCH_1V2_DIR)/$$run.log || { echo "bench $$run on $(BENCH_1V2_COMMIT): no verdict, see $(BENCH_1V2_DIR)/$$run.log"; exit 1; }; \
+	  echo "bench $$run on $(BENCH_1V2_COMMIT): failed as it must"; \
+	done

@@ -614,6 +614,84 @@ def slotdrop_case():
     return case
 
 
+def slotcredit_case():
+    rng = random.Random(114)
+    case = Case("slotcredit", watchdog=100000, ready=100)
+    table = m.kernel_table()
+    case.kernel(table)
+
+    # slot A and slot B on both credits, then slot packet C without a credit
+    # while A's credit is on its way back, and slot D on that credit. With the
+    # equalizer always ready, A's pulse p falls 1975 cycles after the start of
+    # the first pass (the one with the kernel table) and 1525 after the drain
+    # of the others. A line released at r goes out in cycle r + 1, so C's
+    # first beat falls in cycle p - 2, p - 1 and p of the three passes.
+    for number, release in enumerate((1972, 1523, 1524)):
+        first = make_slot(rng, 20, 1, (2, 7, 11), number=4 * number)
+        second = make_slot(rng, 150, 1, (2, 5, 8, 11), number=4 * number + 1)
+        refused = make_slot(rng, 87, 1, (3, 10))
+        kept = make_slot(rng, 166, 1, (4, 9), number=4 * number + 2)
+        if number:
+            case.drain()
+        case.slot_packet(first)
+        case.slot_packet(second)
+        for symbol in range(3):
+            case.pilots(first, symbol)
+        case.slot_packet(refused, release=release, slot_credit=False)
+        case.slot_packet(kept)
+        for symbol in range(4):
+            case.pilots(second, symbol)
+        case.pilots(kept, 0)
+        case.pilots(kept, 1)
+
+    # slot A loaded, a slot packet P1 of one beat on the last slot credit in
+    # cycle t, and slot packet P2 without a credit from cycle t + 1 or t + 2,
+    # before P1's credit returns in cycle t + 3; the releases count from the
+    # end of the drain, so these cycles do not depend on the pipeline
+    for gap in (1, 2):
+        loaded = make_slot(rng, 60, 1, (2, 9))
+        short = make_slot(rng, 200, 2, (3,))
+        refused = make_slot(rng, 110, 1, (5,))
+        later = make_slot(rng, 30, 2, (3, 10))
+        last = make_slot(rng, 240, 1, (6,))
+        case.drain()
+        case.slot_packet(loaded)
+        case.packet([(1, 1, m.slot_packet(short.config)[0][2])], release=20)
+        case.slot_packet(refused, release=20 + gap, slot_credit=False)
+        case.pilots(loaded, 0)
+        case.pilots(loaded, 1)
+
+        # both banks in use again
+        case.slot_packet(later)
+        case.slot_packet(last)
+        case.pilots(later, 0)
+        case.pilots(later, 1)
+        case.pilots(last, 0)
+    case.end()
+    return case
+
+
+def clearkernel_case():
+    rng = random.Random(115)
+    case = Case("clearkernel", watchdog=100000, ready=100)
+    table = m.kernel_table()
+    case.kernel(table)
+
+    # a kernel packet of seven beats that gives class c the lags 0 to 11 of
+    # another class. rst_n falls in cycle t, four or five cycles after the
+    # packet's first beat, so its last beat falls in cycle t + 2 or t + 1,
+    # before dm_credit_clear rises in t + 3. A slot with both TRPs in class c
+    # then reads all six new words.
+    for delay, target, source in ((4, 9, 27), (5, 14, 30)):
+        case.drain()
+        case.reset(AT_RANDOM, length=3, earliest=delay, latest=delay)
+        case.kernel(table[8 * source:8 * source + 6], address=8 * target)
+        case.resume()
+        case.slot(make_slot(rng, 100, 2, (2, 11), classes=(target, target)))
+    case.end()
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "load68": load68_case,
@@ -628,6 +706,8 @@ CASES = {
     "mixed1": lambda: mixed_case("mixed1", (109, 110)),
     "mixed3": lambda: mixed_case("mixed3", (111,), ready=35, resets=2),
     "slotdrop": slotdrop_case,
+    "slotcredit": slotcredit_case,
+    "clearkernel": clearkernel_case,
 }
 
 
