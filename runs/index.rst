@@ -329,6 +329,15 @@ Runs
      - 0
      - 0
      -
+   * - function-5
+     - 31634b1 and 4e13e34, and the RTL of b0f7ea5
+     - bench: slotcredit and clearkernel pass on the mended ingress and fail on release 1.2's RTL; make bench 15 of 15; signoff --only lock,design,bench,coverage,mutants passes (99.17% / 98.65%, mutants 86.7% / 95.0%)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Hold figures are at the fast corner, the others at the slow corner.
 
