@@ -38,7 +38,7 @@ reason = "scan flops are swapped in after synthesis and stitched by location aft
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "rst_n is asynchronous at the port and enters through the two-stage synchronizer of tce_reset_sync"
 
 # full load: the 273-PRB workload over its 40,000-cycle window across a

@@ -60,6 +60,14 @@ gates' enables were left as they are, since only one gate opens in more
 cycles than its registers change, worth 0.003 mW at full load (run
 power-1, item 8).
 
+Release 1.3's RTL is commit 31634b1. It mends two faults of the demapper
+link in tce_ingress (`runs/function-5.rst`). A slot packet is judged by
+a count of the slot credits that the demapper holds, no longer by
+whether the next bank is free, so a packet begun without a credit is
+discarded. `dm_credit_clear` is a register of tce_reset_sync that rises
+with the internal reset, and the kernel memory's enables have no reset,
+so every beat sent while `dm_credit_clear` is low is taken in full.
+
 | Outline | Release 1.0 | Release 1.1 and 1.2 |
 |---|---|---|
 | core | 231.552 x 144.720 um (33,510 um2) | 207.360 x 129.600 um (26,874 um2) |
@@ -289,8 +297,11 @@ neighbours, with the worst setup slack between them, `make views-sram`
 each SRAM's read and write setup and hold slack at SS, TT and FF (one
 session a corner; estimates, since the SRAM views are typical only), and
 `make scan-kernel-outside-reset` runs the listed miss above; none of the
-three is part of `make signoff`. `make bench-slotdrop-1.0` runs the bench's slotdrop case
-on release 1.0's RTL, where it must fail (`runs/function-4.rst`).
+three is part of `make signoff`. `make bench-slotdrop-1.0` runs the
+bench's slotdrop case on release 1.0's RTL, where it must fail
+(`runs/function-4.rst`), and `make bench-credit-1.2` the cases
+slotcredit and clearkernel on release 1.2's RTL, where both must fail
+(`runs/function-5.rst`).
 
 The flow's results repeat at a fixed thread count: route-4 rebuilt
 route-3's routed database byte for byte at 10 threads, route-6
