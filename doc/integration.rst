@@ -197,13 +197,20 @@ clear, and Resets.
 Scan
 ----
 
-The block has 8 scan chains of 1,511 or 1,512 flops (release 1.1). Once
+The block has 8 scan chains of 1,502 flops (release 1.3, run route-9). Once
 the clock tree is built, each chain takes one horizontal band of clock
 leaf groups, west to east, so that consecutive flops mostly share a clock
 leaf, with scan_in on the west edge and scan_out on the east edge. Shift
 runs at 100 MHz with scan_en high. scan_en is also the test enable of every
 clock gate, and it must be held low in the functional mode, where the
 block's constraints and models assume it at 0.
+
+In the shift mode's constraints scan_en and scan_in carry the 2 ns budget
+of every port, from the mean clock arrival, at the 10 ns shift period.
+On release 1.3's database (run route-9) scan_en reaches the last clock
+gate's test enable 703 ps after the port at SS, with 6,925.4 ps of setup
+slack, and every shift-mode path, scan_en's among them, meets hold at
+SS, TT and FF.
 
 A scan test runs inside a reset of the block: rst_n low from at least 8
 cycles before scan_en first rises until at least 16 cycles after it last

@@ -338,6 +338,33 @@ Runs
      -
      -
      -
+   * - record-9
+     - the RTL and flow of 9a8cadb (as d81cc2a), built at 10 threads in the working checkout
+     - signoff run --record: 27 checks passed, crossings failed (rst_n unlisted in the shift mode, listed in d81cc2a); runs/signoff.csv written
+     - +9.3
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 82,756 (cells)
+   * - route-9
+     - d81cc2a
+     - make signoff in a clean clone, in one piece, release 1.3: every own check and SIGNOFF PASS, 29 checks, exit 0 after 14,117 s; databases equal record-9's build byte for byte
+     - +9.3
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 82,756 (cells)
+   * - release-9
+     - route-9's build (d81cc2a)
+     - signoff run --release, beside route-9's checks (2,541 s): SIGNOFF PASS, 29 checks, none pending, record 20 of 20 (release 1.3 signed off)
+     - +9.3
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     -
 
 Hold figures are at the fast corner, the others at the slow corner.
 
@@ -348,4 +375,7 @@ database, since the RTL changes, the new repair margins and the closed
 timing moved the main figures beyond 2%, and written again by run
 record-4 on route-4's build, with the same values. Run record-5 wrote it
 for release 1.1 from route-5's build, and record-6, a whole sign-off run
-with ``--record``, from route-6's build of the release commit.
+with ``--record``, from route-6's build of the release commit. Run
+record-9 wrote it for release 1.3 from a build of the same RTL and flow
+as d81cc2a, since the shift mode's timed endpoints and exceptions moved
+beyond 2%.

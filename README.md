@@ -9,9 +9,10 @@ the estimates and each slot's time-interpolation weights to the
 equalizer. The block is hardened flat in ASAP7 at 850 MHz (clk_core,
 1.176 ns at SS, 0.63 V, 100 C) with six SRAM macros.
 
-![Final layout of release 1.2 (runs route-7 and route-8, equal byte for byte), standard cells coloured by unit](runs/route-7.png)
+![Final layout of release 1.3 (run route-9), standard cells coloured by unit](runs/route-9.png)
 
-Release 1.1's final layout is `runs/route-5.png`.
+The final layouts of releases 1.2 and 1.1 are `runs/route-7.png` and
+`runs/route-5.png`.
 
 Release 1.0 (commit fae4860) is **signed off** (SIGNOFF PASS, runs
 route-4 and release-3). Release 1.1 (commit 095442c) is **signed off**:
@@ -36,6 +37,15 @@ ending **SIGNOFF PASS** (29 checks), and the release run on the same
 build (run release-8) ended **SIGNOFF PASS**. On its final database the
 standard cells take 0.519 mW in idle and 9.413 mW at full load at TT,
 against 1.208 and 10.66 mW in release 1.1.
+
+Release 1.3 (commit d81cc2a) is **signed off**: it mends two faults of
+the demapper link in ingress and times scan_en in the shift mode, with
+the function otherwise, the outline, the six macros, LANES=3 and every
+target of 1.2 kept. Run route-9, `make signoff FLOW_THREADS=10
+SIGNOFF_JOBS=8` from a clean clone of d81cc2a with an empty HOME, ran
+to the end in one piece in 3 h 55 min, with every own check passing and
+its sign-off run ending **SIGNOFF PASS** (29 checks), and the release run on
+the same build (run release-9) ended **SIGNOFF PASS**.
 
 ## RTL
 
@@ -68,62 +78,133 @@ discarded. `dm_credit_clear` is a register of tce_reset_sync that rises
 with the internal reset, and the kernel memory's enables have no reset,
 so every beat sent while `dm_credit_clear` is low is taken in full.
 
-| Outline | Release 1.0 | Release 1.1 and 1.2 |
+| Outline | Release 1.0 | Releases 1.1 to 1.3 |
 |---|---|---|
 | core | 231.552 x 144.720 um (33,510 um2) | 207.360 x 129.600 um (26,874 um2) |
 | die | 235.872 x 149.040 um (35,154 um2) | 211.680 x 133.920 um (28,348 um2, goal at most 28,349) |
 
 ## Targets and measured results
 
-Release 1.0's figures come from route-4 (`make signoff` from a clean
-clone, commit 7dc1773 pulled to fae4860) and release-3 (the release run
-on its build). Release 1.1's come from route-6 (`make signoff` from a
-clean clone of 095442c, every step run by make) and release-6 (the
-release run on its build); route-6's synthesized netlist and final
-database equal those of route-5 (clean clone of ae767b9) byte for byte,
-so the figures that only route-5 measured (tree stage, hold buffers,
-synthesized area) hold for both. Release 1.2's come from route-8
-(`make signoff` from a clean clone of b0f7ea5, every step run by make)
-and release-8 (the release run on its build); route-8's synthesized
-netlist and databases equal those of route-7 byte for byte, so the
-figures that only route-7 measured (synthesized area, cells and hold
-buffers by class) hold for both. `runs/signoff.csv` is written by the
-record run record-7 on route-7's build, and route-8's record check
-passed against it.
+Release 1.2's figures come from route-8 (`make signoff` from a clean
+clone of b0f7ea5) and release-8 (the release run on its build). Release
+1.3's come from route-9 (`make signoff` from a clean clone of d81cc2a,
+every step run by make) and release-9 (the release run on its build).
+`runs/signoff.csv` is written by the record run record-9 on a build of
+the same RTL and flow, and route-9's record check passed against it.
+The figures of releases 1.0 and 1.1 stand in this file at their release
+commits (fae4860 and 095442c) and in `runs/`.
 Figures that rest on the SRAM views are estimates, because those views
-exist only at the typical corner.
+exist only at the typical corner. Setup and hold in the shift mode
+include every path from scan_en from release 1.3 on; release 1.2's shift
+mode held scan_en at 1 and timed neither it nor the registers behind
+clock gates.
 
-| Target | Limit | 1.0 (run, commit) | 1.1 (run, commit) | 1.2 (run, commit) |
-|---|---|---|---|---|
-| sustained interval per PRB and DMRS symbol | at most 380 cycles | 339 (release-3, fae4860) | 335 (route-6, 095442c) | 335 (CI, 04661a3) |
-| wake latency of the first beat after idle | at most 4 cycles | 2 (make bench, 859aa39) | 2 (make bench, 542a9e4) | 2 (CI, 04661a3) |
-| bench runs, RTL and both netlists | all pass | 12 of 12, each netlist from four start states (release-3, fae4860) | 12 of 12, each netlist from four start states (route-6, 095442c) | 12 of 12, each netlist from four start states (route-8, b0f7ea5) |
-| RTL lines / branches covered | 90% / 90% | 99.3% / 98.8% (release-3) | 99.2% / 98.6% (route-6) | 99.2% / 98.6% (CI, 04661a3) |
-| mutants caught, all / control | 85% / 70% | 93.3% / 100% (release-3) | 90.0% / 95.0% (route-6); four survivors, each caught by `make bench` | 86.7% / 95.0% (CI, 04661a3); five survivors, each caught by `make bench` (the fifth by the probe of commit 3f883e2) |
-| setup at SS, both modes, extracted | 0 ps | +2.8 ps (release-3) | +9.2 ps (route-6) | +8.0 ps (route-8, b0f7ea5) |
-| hold at SS, TT and FF, both modes | 0 ps | +1.0 ps (release-3) | +8.8 ps at FF (route-6) | +8.0 ps at FF, +16.8 ps at TT, +21.4 ps at SS (route-8, b0f7ea5) |
-| port registers from the mean clock arrival | at most 58.8 ps | 56.6 ps (release-3) | 34.5 ps at SS, 291 port registers (route-6) | 34.4 ps at SS (route-8, b0f7ea5) |
-| clock-pin slew at typical | at most 60 ps | 44.0 ps (release-3) | 47.3 ps (route-6) | 47.9 ps (route-8, b0f7ea5) |
-| Liberty slew, capacitance | Liberty limits | pass (release-3) | pass (route-6) | pass (route-8, b0f7ea5) |
-| equivalence, final netlist to synthesized | proved | pass (route-4) | pass (route-6) | pass (route-8, b0f7ea5) |
-| final netlist to RTL, registers | every register matched | pass (route-4) | pass with the registers that synthesis removes under `[[retimed]]` (route-6, release-6) | pass, every point proved, no `[[retimed]]` table (route-8, b0f7ea5) |
-| routing, DRC, LVS | clean | pass (route-4) | pass, 0 router markers (route-6, DRC on the windows that the command draws) | pass, 0 router markers (route-8, b0f7ea5) |
-| die area | at most 35,155 um2; 1.1 at most 28,349 um2 | 35,154 um2 (release-3) | 28,348 um2 (route-6) | 28,348 um2 (route-8, b0f7ea5) |
-| starting utilization of the flat synthesized netlist | 54% within a point | 54.20% (route-4) | 54.59% (route-6, `make shares`) | 54.33% (route-8, b0f7ea5, `make shares`) |
-| synthesized cells | at most 150,000 (sign-off size check) | 102,701 (release-3) | 77,310 (route-6) | 77,042 (route-8, b0f7ea5) |
-| synthesized standard-cell area | 1.1: at least 20% below 14,369 um2 | 14,369 um2 (route-4) | 10,879 um2, 24.3% below (route-5, `flow/synth_area.py`) | 10,809 um2, 24.8% below (route-7, `flow/synth_area.py`, on the synthesized netlist that route-8 rebuilt byte for byte from b0f7ea5) |
-| placed standard cells | 1.1: at most 90,000 | 130,114 (route-4) | 82,099 (route-5, `flow/count_cells.tcl`; route-6 sign-off) | 82,642 (route-7, `flow/count_cells.tcl`; route-8, b0f7ea5, sign-off) |
-| hold buffers | 1.1: at most 5,000 | 24,482 (route-4) | 2,832 (route-5) | 3,460 (route-7, `flow/count_cells.tcl`, on the database that route-8 rebuilt byte for byte from b0f7ea5) |
-| flops behind clock gates | at least 90% | 99.2% (route-4) | 99.1% (route-6) | 99.1% (route-8, b0f7ea5) |
-| SLVT share of cells | at most 35% | 0.5% (route-4) | 0.9% (route-6) | 0.5% (route-8, b0f7ea5) |
-| scan shift through every chain | 8 chains pass | 8 of 8, kernel table kept (route-4) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift and a second table sent after the scan test's reset (route-6, 095442c) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift, and a second table sent after the scan test's reset (route-8, b0f7ea5) |
-| static IR drop per rail | 3% | 1.18% (release-3, estimate) | 1.03% (route-6, estimate) | 1.32% (route-8, b0f7ea5, estimate) |
-| sign-off power, 273-PRB window at TT | reported | 28.36 mW (release-3, estimate) | 26.14 mW (route-6, estimate) | 24.90 mW (route-8, b0f7ea5, estimate) |
-| window power, standard cells, at TT | reported | idle 1.50, 68 PRB 4.29, 273 PRB 12.85 mW (route-4) | idle 1.21, 68 PRB 3.55, 273 PRB 10.66 mW (route-6, `make power`) | idle 0.52, 68 PRB 2.72, 273 PRB 9.41 mW (route-8, b0f7ea5, `make power`) |
-| idle / 68-PRB standard-cell power against full load | 15% / 40% | 11.6% / 33.4% (route-4) | 11.3% / 33.3% (route-6); 11.5% / 33.4% at the tree stage (route-5) | 5.5% / 28.9% (route-8, b0f7ea5); 5.6% / 29.0% at the tree stage |
-| Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside (route-4) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-6, `make views-model-check`) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-8, b0f7ea5, `make views-model-check`) |
-| standard-cell power at full load, final database at TT | 1.2: at most 9.59 mW | - | 10.66 mW (route-6) | 9.41 mW (route-8, b0f7ea5) |
-| standard-cell power in idle, final database at TT | 1.2: at most 0.846 mW | - | 1.208 mW (route-6) | 0.519 mW (route-8, b0f7ea5) |
+| Target | Limit | 1.2 (run, commit) | 1.3 (run, commit) |
+|---|---|---|---|
+| sustained interval per PRB and DMRS symbol | at most 380 cycles | 335 (CI, 04661a3) | 335 (route-9, d81cc2a) |
+| wake latency of the first beat after idle | at most 4 cycles | 2 (CI, 04661a3) | 2 (make bench, 4e13e34, the same RTL) |
+| bench runs, RTL and both netlists | all pass | 12 of 12, each netlist from four start states (route-8, b0f7ea5) | 12 of 12, each netlist from four start states (route-9, d81cc2a); `make bench` 15 of 15 with slotdrop, slotcredit and clearkernel |
+| RTL lines / branches covered | 90% / 90% | 99.2% / 98.6% (CI, 04661a3) | 99.17% / 98.65% (route-9, d81cc2a) |
+| mutants caught, all / control | 85% / 70% | 86.7% / 95.0% (CI, 04661a3); five survivors, each caught by `make bench` (the fifth by the probe of commit 3f883e2) | 86.7% / 95.0% (route-9, d81cc2a); the same five survivors, each caught by `make bench` |
+| setup at SS, both modes, extracted | 0 ps | +8.0 ps (route-8, b0f7ea5) | +9.3 ps functional, +6,925.4 ps shift, scan_en paths included (route-9, d81cc2a) |
+| hold at SS, TT and FF, both modes | 0 ps | +8.0 ps at FF, +16.8 ps at TT, +21.4 ps at SS (route-8, b0f7ea5) | +9.7 ps at FF, +14.4 ps at TT, +16.1 ps at SS in both modes, scan_en paths included (route-9, d81cc2a) |
+| port registers from the mean clock arrival | at most 58.8 ps | 34.4 ps at SS (route-8, b0f7ea5) | 21.7 ps at SS, 289 port registers (route-9, d81cc2a) |
+| clock-pin slew at typical | at most 60 ps | 47.9 ps (route-8, b0f7ea5) | 47.2 ps (route-9, d81cc2a) |
+| Liberty slew, capacitance | Liberty limits | pass (route-8, b0f7ea5) | pass (route-9, d81cc2a) |
+| equivalence, final netlist to synthesized | proved | pass (route-8, b0f7ea5) | pass (route-9, d81cc2a) |
+| final netlist to RTL, registers | every register matched | pass, every point proved, no `[[retimed]]` table (route-8, b0f7ea5) | pass, every point proved, no `[[retimed]]` table (route-9, d81cc2a) |
+| routing, DRC, LVS | clean | pass, 0 router markers (route-8, b0f7ea5) | pass, 0 router markers (route-9, d81cc2a) |
+| die area | at most 35,155 um2; 1.1 at most 28,349 um2 | 28,348 um2 (route-8, b0f7ea5) | 28,348 um2 (route-9, d81cc2a) |
+| starting utilization of the flat synthesized netlist | 54% within a point | 54.33% (route-8, b0f7ea5, `make shares`) | 54.51% (route-9, d81cc2a, `make shares`) |
+| synthesized cells | at most 150,000 (sign-off size check) | 77,042 (route-8, b0f7ea5) | 77,536 (route-9, d81cc2a) |
+| synthesized standard-cell area | 1.1: at least 20% below 14,369 um2 | 10,809 um2, 24.8% below (route-7, `flow/synth_area.py`, on the synthesized netlist that route-8 rebuilt byte for byte from b0f7ea5) | 10,856 um2, 24.4% below (route-9, d81cc2a, `flow/synth_area.py`) |
+| placed standard cells | 1.1: at most 90,000 | 82,642 (route-7, `flow/count_cells.tcl`; route-8, b0f7ea5, sign-off) | 82,756 (route-9, d81cc2a, `flow/count_cells.tcl`) |
+| hold buffers | 1.1: at most 5,000 | 3,460 (route-7, `flow/count_cells.tcl`, on the database that route-8 rebuilt byte for byte from b0f7ea5) | 3,296 (route-9, d81cc2a, `flow/count_cells.tcl`) |
+| flops behind clock gates | at least 90% | 99.1% (route-8, b0f7ea5) | 99.1% (route-9, d81cc2a) |
+| SLVT share of cells | at most 35% | 0.5% (route-8, b0f7ea5) | 0.3% (route-9, d81cc2a) |
+| scan shift through every chain | 8 chains pass | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift, and a second table sent after the scan test's reset (route-8, b0f7ea5) | 8 of 8 on the tree-stage and final databases, kernel table kept through the shift, and a second table sent after the scan test's reset (route-9, d81cc2a) |
+| static IR drop per rail | 3% | 1.32% (route-8, b0f7ea5, estimate) | 1.29% (route-9, d81cc2a, estimate) |
+| sign-off power, 273-PRB window at TT | reported | 24.90 mW (route-8, b0f7ea5, estimate) | 24.91 mW (route-9, d81cc2a, estimate) |
+| window power, standard cells, at TT | reported | idle 0.52, 68 PRB 2.72, 273 PRB 9.41 mW (route-8, b0f7ea5, `make power`) | idle 0.49, 68 PRB 2.70, 273 PRB 9.42 mW (route-9, d81cc2a, `make power`) |
+| idle / 68-PRB standard-cell power against full load | 15% / 40% | 5.5% / 28.9% (route-8, b0f7ea5); 5.6% / 29.0% at the tree stage | 5.1% / 28.6% (route-9, d81cc2a) |
+| Liberty views against flat timing | within 2 ps | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-8, b0f7ea5, `make views-model-check`) | 0 of 430 arcs outside at SS, TT and FF, worst 1.8 ps (route-9, d81cc2a, `make views-model-check`) |
+| standard-cell power at full load, final database at TT | 1.2: at most 9.59 mW | 9.41 mW (route-8, b0f7ea5) | 9.42 mW (route-9, d81cc2a) |
+| standard-cell power in idle, final database at TT | 1.2: at most 0.846 mW | 0.519 mW (route-8, b0f7ea5) | 0.485 mW (route-9, d81cc2a) |
+
+## Release 1.3
+
+Release 1.3 is commit d81cc2a: the RTL of 31634b1, the shift constraints
+of a5c3e0d and the sign-off configuration and `runs/signoff.csv` of
+d81cc2a. `make signoff FLOW_THREADS=10 SIGNOFF_JOBS=8` from a clean
+clone of d81cc2a with an empty HOME (run route-9) ran to the end in one
+piece in 14,117 s, beside other runs for part of that time, and
+exited 0: the flow to GDS, the target check and scan flush on the tree
+stage's database, every own check with its failing case, the hand-off
+views with their checks (0 of 430 arcs outside 2 ps at SS, TT and FF),
+and its sign-off run, which ended
+**SIGNOFF PASS** (29 checks, the record among them). `signoff run
+signoff/taberg_ce.toml --release` on the same build (run release-9)
+ended **SIGNOFF PASS**, none pending (`cell_count` is the project's own
+row). route-9 rebuilt the build of record-9, which wrote
+`runs/signoff.csv`, byte for byte (`runs/route-9.rst`).
+
+What changed, by the items of the release:
+
+* A slot packet sent without a slot credit is discarded and counted in
+  every cycle, also while a returned credit is queued or on
+  `dm_slot_credit` and while a discarded packet's credit is owed. The
+  bench case slotcredit reaches both windows and fails on release 1.2's
+  RTL (`runs/function-5.rst`).
+* Every beat sent while `dm_credit_clear` is low is taken, and a kernel
+  packet whose last beat came before it rose is written in full. The
+  bench case clearkernel fails on release 1.2's RTL.
+* scan_en is timed in the shift mode at the 10 ns shift period with its
+  2 ns budget, no longer held at 1 there, and the CI constraint check
+  runs check_setup in both modes (commit a5c3e0d). On route-9's database
+  the worst shift-mode setup path is scan_en to a clock gate's test
+  enable, +6,925.4 ps at SS, and shift-mode hold is met at SS, TT and FF
+  (+16.1, +14.4 and +9.7 ps), scan_en paths included. The shift mode now
+  also times the registers behind clock gates, which release 1.2's
+  shift mode left unconstrained (23,188 endpoints by check_setup on
+  release 1.2's shift constraints), and the rst_n crossing is listed in
+  both modes.
+
+No ECO script or patch of an earlier layout exists in the tree: the ECO
+of `flow/eco.tcl` is a stage of every build.
+
+Open items of release 1.3, with their figures (none of them a failed
+check of `make signoff`):
+
+* Five mutants survive the sign-off command's mutant check (86.7% of all
+  against 85%), the same five as in release 1.2; each is caught by `make
+  bench`.
+* slotcredit's first three passes reach their window only at today's
+  pipeline timing: if the returned slot credit moved three or more
+  cycles later, they would pass without reaching it
+  (`doc/verification.rst`).
+* The SRAM gates stay beside their SRAMs rather than where their branch
+  leaves the trunk (`runs/tree-1.rst`).
+* Clock leaves whose routed wires slow their clock pins are raised in
+  the ECO (23 in route-9), since the tree stage sizes them on estimated
+  wires.
+* The listed miss `make scan-kernel-outside-reset` of release 1.1 stays.
+* 82,756 placed cells against the plan's corrected estimate of about
+  80,000 and the limit of 90,000.
+* `make views-check` reads the shift constraints without parasitics, so
+  the hold that it prints for that session (-127.6 ps, a staging SRAM
+  address against a clock tree without wire delay) is no timing figure;
+  read with the extracted parasitics, the same views give +16.1 ps hold
+  and +6,925.4 ps setup at SS (`runs/route-9.rst`).
+* The SRAM views are typical only, so every figure through a macro is an
+  estimate.
+
+To rebuild release 1.3: clone, check out commit d81cc2a, link `build/`
+to an empty folder, run `make signoff FLOW_THREADS=10 SIGNOFF_JOBS=8`,
+then `signoff run signoff/taberg_ce.toml --release --out
+build/signoff/release`; the flow's results repeat exactly at 10 threads.
+Later commits change documents, `runs/` and the text of the `cell_count`
+row of `signoff/pending`, and no RTL, flow script, constraint or other
+sign-off file.
 
 ## Release 1.2
 
@@ -143,9 +224,9 @@ project's own row). route-8 rebuilt the database of route-7, which had
 reached the same verdict only through five pulled fixes
 (`runs/route-7.rst`), byte for byte (`runs/route-8.rst`).
 
-Later commits change documents, `runs/` and the report target `make
-views-sram` (outside `make signoff`), and no flow script, constraint,
-RTL or sign-off file.
+The commits from b0f7ea5 to 1f22c14 change documents, `runs/` and the
+report target `make views-sram` (outside `make signoff`), and no flow
+script, constraint, RTL or sign-off file; release 1.3 follows them.
 
 Open items of release 1.2, with their figures (none of them a failed
 check of `make signoff`):
@@ -279,7 +360,9 @@ with its internal assertions, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan target check,
 and the early sign-off run on the placed database, side by side with
-`make -j`. In a clean clone with an empty HOME it took 17.7 minutes at
+`make -j`. In a clean clone with an empty HOME it took 28.2 minutes at
+commit d81cc2a (release 1.3) with 3 flow threads and 2 sign-off jobs
+beside route-9's flow, 17.7 minutes at
 commit 095442c (release 1.1) with 4 flow threads and 3 sign-off jobs
 beside a sign-off run, 20.2 minutes at commit 49bd665 beside two
 sign-off runs, 20.6
@@ -311,7 +394,9 @@ flow to GDS (2.8 hours for release 1.0), of which 25 in detailed
 routing, and 79 for the own checks, views and the sign-off run. Release
 1.2's took 2 h 43 min (route-8): 85 minutes to GDS, of which 23 in
 detailed routing and 25 in the ECO, which routes every signal net again
-once it raises clock leaves, and 78 for the rest.
+once it raises clock leaves, and 78 for the rest. Release 1.3's took
+3 h 55 min (route-9): 124 minutes to GDS, of which 37 in detailed routing and 38 in the ECO, beside other
+runs for part of that time, and 111 for the rest.
 `flow/count_cells.tcl` counts a database's cells and its hold buffers by
 the pins that they serve, and `flow/synth_area.py` the synthesized
 standard cells and their area. `make power-breakdown` splits the power
